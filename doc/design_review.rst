@@ -1,0 +1,166 @@
+===========================
+Towanda-TRENC Design Review
+===========================
+
+The plan was reviewed by working concrete cases through it and recomputing its
+budgets. Each finding below was shown with a failing case, and the plan was
+changed before design work went on. The fixes are part of
+*Towanda-TRENC Specification*. A run named "bench run NAME" is the testbench
+run ``+test=NAME``.
+
+Findings on the plan
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A loop of three conditional branches and a return per core cycle sends
+       a 48-bit target with every segment, about 116 bits per ``clk_trc``
+       cycle against 64, and holds the core to about 2.2 branches a cycle.
+     - high
+     - Closing targets are compressed against the last target sent, and the
+       sustained rate is stated against 32 bits per core cycle.
+     - bench run workload
+   * - R2
+     - After a not-taken 48th branch, the next start address was on no port,
+       so a sync there carried a wrong address.
+     - medium
+     - ``rt_target`` is the resolved next address of every branch, and syncs
+       sit at segment boundaries.
+     - bench run sync
+   * - R3
+     - A 47-branch segment followed by a group with two returns closes three
+       segments in one cycle, one more than the queue takes.
+     - medium
+     - At most one indirect or exception lane per group is a port rule. A
+       group that breaks it sets a sticky error, is discarded with the open
+       segment, and is followed by a sync.
+     - bench run error
+   * - R4
+     - With the branch count in stage 3, back-to-back four-branch groups at a
+       count of 46 close a segment at the wrong branch.
+     - medium
+     - The count register and the choice of closing lanes stay together in
+       stage 2.
+     - bench run counts
+   * - R5
+     - The order of reset release moved ``clk_trc`` by one core cycle, so the
+       funnel sampled 1,111 ps after launch against a 1,000 ps budget.
+     - high
+     - The divider's phase counter loads from ``div_phase`` and has no reset.
+     - bench run poweron
+   * - R6
+     - A reset of one domain cleared only one buffer pointer, so records were
+       sent twice or the reader saw 392 records in a 256-record buffer.
+     - high
+     - Either reset empties the buffer and the output FIFO as one unit and
+       holds both pointers at 0 until both domains are out of reset.
+     - bench runs reset_core and reset_trc
+   * - R7
+     - A trace reset that cuts a literal leaves the decoder no way to find
+       the next packet boundary.
+     - high
+     - Every sync starts on a beat boundary with a 128-bit pattern that no
+       other packet sequence can produce, with the proof in the specification.
+     - bench run reset_trc
+   * - R8
+     - A handshake output from a flop with a synchronous reset lets a transfer
+       complete at the first edge of a reset.
+     - medium
+     - The handshake outputs are cleared together with the domain's
+       synchronized reset.
+     - bench runs reset_dbg and reset_min
+   * - R9
+     - The output FIFO's functional clock gates stay closed in scan shift, so
+       1,536 flops shift only on some cycles.
+     - medium
+     - Every clock gate has its test enable driven by ``test_mode``.
+     - scan shift simulation (not yet built)
+   * - R10
+     - The cell table summed to 44,500 against the 48,000 that sizes the core,
+       and its repair line was already spent on hold buffers.
+     - medium
+     - Separate lines for hold buffers and for setup, slew, port and clock
+       buffers, 47,800 in total, to be corrected from the first synthesis.
+     - first synthesis cell count by unit and hold-buffer count (not yet run)
+   * - R11
+     - The central column of the dictionary row would run at 67 to 85%
+       density, and the default row halo cut each 15 um channel to 11 um.
+     - medium
+     - Valid bits and pointers move to the north band, read in stage 5 and
+       corrected in stage 6. Row halos beside macros are set explicitly.
+     - placement report of column and channel utilization
+   * - R12
+     - Stage 1 was given 389 ps, which ignores uncertainty, setup, derate, the
+       port buffer and hold padding.
+     - low
+     - The derived figure of about 135 ps is stated, and stage 1 stays
+       register-only.
+     - sign-off setup and hold on ``rt_*`` inputs (not yet run)
+
+Cases on the refined plan
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 36 22
+
+   * - id
+     - case
+     - disposition
+     - test or run
+   * - S1
+     - After a trace reset alone, segments already queued could reach the
+       bus as indices to literals the decoder never got, or the sync could be
+       decided while the buffer was still held and be lost.
+     - Records are discarded from the reset until a restart sync created
+       after both domains left reset, which is written as the first record.
+     - bench run reset_trc
+   * - S2
+     - An asynchronously asserted reset reaches flops that other domains
+       sample, and can drop ``trc_valid`` inside the funnel's setup window.
+     - Assertion is synchronized as well as release, the handshake outputs
+       use the synchronized reset, and the minimum pulse is lengthened to four
+       periods of the domain's own clock.
+     - bench runs reset_dbg and reset_min
+   * - S3
+     - A target compressed against a reference from before a sync cannot be
+       rebuilt by a decoder that starts at that sync.
+     - Every sync sets the reference to its start address in the encoder and
+       the decoder.
+     - bench run sync
+   * - S4
+     - After a core reset the first accepted branch gives only where
+       execution goes next, so the first sync has no valid start address.
+     - The first accepted lane is an anchor that supplies the start address
+       and records no outcome.
+     - bench run reset_core
+   * - S5
+     - A core reset alone emptied the output FIFO and withdrew a beat that
+       the funnel had not taken.
+     - The offered beat stays until taken, and only the entries behind it and
+       the partial beat are cleared.
+     - bench run reset_core
+   * - S6
+     - A disable leaves the newest branches in the open segment and the
+       partial beat, and re-enable was undefined.
+     - An ordered drain sends the open segment as a literal that is not
+       inserted and an END that pads the last beat. Re-enable starts empty.
+     - bench run config
+   * - M1
+     - Found by the reference encoder and decoder. An INDEX of way 0, set 0
+       without a target is 13 zero bits, so when it came at least 13 bits
+       before the boundary of a SYNC, the beats were the same with and without
+       it, and a decoder could not tell the padding from the segment.
+     - A SYNC that finds a partial beat that is not empty sends an END first,
+       so padding follows only an END code. The sync alignment proof covers
+       packet boundaries, and the longest packet is stated as 121 bits.
+     - model self-test (the case at four offsets, and the same streams
+       without END rejected), bench runs sync and counts

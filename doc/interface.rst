@@ -1,0 +1,412 @@
+=================================
+Towanda-TRENC Ports and Registers
+=================================
+
+This document gives what you see at the ports and registers of ``trenc``. The
+packet contents on the trace bus and the internal rules behind them are in
+*Towanda-TRENC Specification*, and the timing budgets and pin edges are in
+*Towanda-TRENC Integration Notes*. On every bus, bit 0 belongs to lane 0 or is
+sent first.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 7 12 58
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - ``div_phase``
+     - in
+     - 1
+     - ``clk_core``
+     - high in the core cycle that ends at a common rising edge of the
+       cluster's core/2 and core/4 clocks
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``rst_trc_n``
+     - in
+     - 1
+     - async
+     - trace domain reset, active low
+   * - ``rst_dbg_n``
+     - in
+     - 1
+     - async
+     - debug domain reset, active low
+   * - ``rt_valid``
+     - in
+     - 4
+     - ``clk_core``
+     - lane valid, any subset
+   * - ``rt_type``
+     - in
+     - 8
+     - ``clk_core``
+     - branch type, lane i at [2i+1:2i]
+   * - ``rt_taken``
+     - in
+     - 4
+     - ``clk_core``
+     - outcome bit of each lane
+   * - ``rt_target``
+     - in
+     - 192
+     - ``clk_core``
+     - resolved next address, lane i at [48i+47:48i]
+   * - ``rt_stall_req``
+     - out
+     - 1
+     - ``clk_core``
+     - stall request to the core
+   * - ``trc_valid``
+     - out
+     - 1
+     - ``clk_trc``
+     - beat offered
+   * - ``trc_data``
+     - out
+     - 64
+     - ``clk_trc``
+     - beat
+   * - ``trc_ready``
+     - in
+     - 1
+     - ``clk_trc``
+     - funnel takes the beat
+   * - ``dbg_in_valid``
+     - in
+     - 1
+     - ``clk_dbg``
+     - command word offered
+   * - ``dbg_in_data``
+     - in
+     - 32
+     - ``clk_dbg``
+     - command or data word
+   * - ``dbg_in_ready``
+     - out
+     - 1
+     - ``clk_dbg``
+     - block takes the word
+   * - ``dbg_out_valid``
+     - out
+     - 1
+     - ``clk_dbg``
+     - response offered
+   * - ``dbg_out_data``
+     - out
+     - 32
+     - ``clk_dbg``
+     - response word
+   * - ``dbg_out_ready``
+     - in
+     - 1
+     - ``clk_dbg``
+     - host takes the response
+   * - ``clk_ts``
+     - in
+     - 1
+     -
+     - timestamp clock, 100 MHz, asynchronous
+   * - ``ts_gray``
+     - in
+     - 64
+     - ``clk_ts``
+     - Gray-coded SoC timestamp
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan
+   * - ``scan_en``
+     - in
+     - 1
+     - scan
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - scan
+     - chain inputs, connected by the flow
+   * - ``scan_out``
+     - out
+     - 16
+     - scan
+     - chain outputs, connected by the flow (0 in the RTL)
+
+Every output comes straight from a flop, except ``scan_out`` in the RTL. The
+ports on ``clk_trc`` and ``clk_dbg`` are sampled by the funnel and the debug
+host on their own core/2 and core/4 clocks, whose rising edges are the block's
+divided-clock edges (see *Towanda-TRENC Specification*, section Clocking).
+
+
+Retire port
+===========
+
+A retire group is the value of ``rt_valid``, ``rt_type``, ``rt_taken`` and
+``rt_target`` in one ``clk_core`` cycle. Its valid lanes are taken in the order
+0 to 3, and any subset of lanes may be valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - type
+     - branch
+     - ``rt_target``
+   * - 0
+     - conditional
+     - target if taken, fall-through if not
+   * - 1
+     - direct unconditional
+     - target
+   * - 2
+     - indirect
+     - target
+   * - 3
+     - exception
+     - handler address
+
+``rt_target`` is always the address at which execution continues after the
+branch. ``rt_taken`` gives the outcome bit recorded for the lane.
+
+A group is accepted when it is presented in a cycle in which the synchronized
+core reset is 0 and the core domain sees trace enabled. Any other group is
+dropped. The first valid lane accepted after trace enable, after a core reset
+or after an error is the anchor, which supplies the start address and records
+no outcome.
+
+Retire rule
+-----------
+
+A group may contain at most one valid lane of type indirect or exception,
+counting the anchor lane. A group that breaks the rule sets ``STATUS.error``,
+is discarded together with the open segment, and is followed by a sync with
+reason error at the next accepted lane. The testbench asserts the rule in
+every run except the one that breaks it on purpose.
+
+Stall response
+--------------
+
+A group with any valid lane may be presented in cycle c only if
+``rt_stall_req`` was 0 in cycle c-2. After ``rt_stall_req`` rises in cycle c,
+the core can therefore still present groups in cycles c and c+1, and the block
+accepts both without loss. After it falls in cycle d, groups may be presented
+again from cycle d+2. A group presented against this rule is outside the
+interface, and the block does not detect it. ``rt_stall_req`` is 0 while the
+core domain is in reset.
+
+
+Trace bus
+=========
+
+A beat is transferred at a ``clk_trc`` edge at which ``trc_valid`` and
+``trc_ready`` are both 1. Once ``trc_valid`` is 1, it stays 1 and ``trc_data``
+stays unchanged until the beat is taken, also across a reset of the core
+domain. Only a trace reset withdraws an offered beat. ``trc_ready`` may change
+in any cycle, and ``trc_valid`` never waits for it. The beats form a bit
+stream, bit 0 first, whose packets are given in *Towanda-TRENC Specification*,
+section Packet formats.
+
+
+Debug link
+==========
+
+A word is taken at a ``clk_dbg`` edge at which ``dbg_in_valid`` and
+``dbg_in_ready`` are both 1, and a response is taken at a ``clk_dbg`` edge at
+which ``dbg_out_valid`` and ``dbg_out_ready`` are both 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - command word
+   * - [31]
+     - 1 write, 0 read
+   * - [30:8]
+     - 0, ignored by the block
+   * - [7:0]
+     - register address
+
+A write command is followed by one data word. Every command gets exactly one
+response word. A read returns the register value, or 0 for an unknown address.
+A write returns the register value after the write. A write to a read-only
+field or an unknown address has no effect, and its response is the register
+value (0 for an unknown address).
+
+The link handles one command at a time. ``dbg_in_ready`` stays 1 between the
+command word and the data word of a write, falls at the edge that takes the
+last word of a command, and rises again at the edge that takes its response.
+The response is offered no later than the fourth ``clk_dbg`` edge after the
+edge that takes the last word.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 14 16 46
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x54524E43
+     - identification
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] enable, other bits read 0
+   * - 0x02
+     - ``SYNC_PERIOD``
+     - RW
+     - 256
+     - [15:0] closed segments between periodic syncs, 0 for none, other bits
+       read 0
+   * - 0x03
+     - ``STATUS``
+     - RO, [0] W1C
+     - see fields
+     - [0] error, sticky, set by a retire rule error, cleared by a core reset
+       or by writing 1 to it. [1] enabled as seen by the core domain. [2]
+       the recent-path buffer holds no unread record. Other bits read 0.
+
+``CTRL`` and ``SYNC_PERIOD`` are reset by the debug reset. ``STATUS`` bits are
+kept by the core domain, so a debug reset does not clear ``STATUS.error``. A
+write takes effect in the core domain at the first ``clk_core`` edge after the
+``clk_dbg`` edge that updates the register.
+
+
+Timestamp and test ports
+========================
+
+``ts_gray`` must be a Gray-coded count that changes by at most one count per
+``clk_ts`` cycle, after a rising edge of ``clk_ts``. The block samples it on
+the rising edge.
+
+``test_mode`` is held at 0 in functional operation and at 1 throughout scan.
+``scan_en`` selects shift. In scan shift every register is clocked by the
+scan clock applied at ``clk_core`` (see *Towanda-TRENC Integration Notes*,
+section Scan).
+
+
+Reset behaviour
+===============
+
+The synchronized reset of a domain is 1 from the second or third edge of its
+clock after the pin falls, until the second or third edge after the pin
+rises. The minimum low time of each pin is given in *Towanda-TRENC
+Specification*, section Resets. Transfers that complete before the
+synchronized reset rises are ordinary transfers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - port
+     - own domain in reset
+     - other domain in reset
+     - first cycle after its reset
+   * - retire port
+     - Groups are dropped. ``rt_stall_req`` is 0.
+     - On a trace reset, groups are accepted and records are discarded until
+       the restart sync. On a debug reset, trace is disabled, so groups are
+       dropped and the open segment is drained.
+     - A group presented in the first cycle in which the synchronized reset is
+       0 is accepted, and with trace enabled its first valid lane is the
+       anchor.
+   * - trace bus
+     - ``trc_valid`` is 0 in every cycle in which the synchronized trace
+       reset is 1.
+     - On a core reset, an offered beat stays until taken, and nothing
+       follows it until the restart sync. On a debug reset, the drained
+       packets and END are sent.
+     - ``trc_valid`` stays 0 until the first beat of the restart sync is
+       ready. ``trc_ready`` may be 1 in any cycle.
+   * - debug link
+     - ``dbg_in_ready`` and ``dbg_out_valid`` are 0 in every cycle in which
+       the synchronized debug reset is 1. A command in progress and a waiting
+       response are dropped.
+     - A core reset clears ``STATUS.error``. The link keeps working.
+     - ``dbg_in_ready`` is 1 in the first cycle in which the synchronized reset
+       is 0, and a command word offered then is taken at the edge that ends
+       that cycle.
+   * - timestamp
+     - The capture and synchronizer flops have no reset. The binary value is
+       cleared by the core reset and is valid again three ``clk_core`` cycles
+       after it.
+     - No effect.
+     - No effect.
+
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - Two segments close in one group.
+     - Both enter the queue in that cycle, the lower lane first, and are
+       decided in consecutive cycles. The second sees the first through the
+       pending compare, so two equal segments give a literal and then an index
+       to it.
+   * - An insert and a read of the same set.
+     - A read at the same row and edge as a write returns old data, and the
+       block never relies on it. Every decision sees every earlier decision,
+       through the SRAM or through the three pending inserts.
+   * - A sync marker against pending inserts.
+     - Pending inserts older than the sync and every SRAM way cannot hit.
+       Pending inserts newer than it can, and the pointers count from 0 after
+       it.
+   * - Same-row SRAM read and write in the recent-path buffer.
+     - Never occurs, because a record is read only after the edge that wrote
+       it.
+   * - A configuration write against trace enable.
+     - The write takes effect at the first ``clk_core`` edge after the
+       ``clk_dbg`` edge that updates the register. The group in the first
+       cycle in which the core domain sees enable low is dropped, and the
+       group in the first cycle in which it sees enable high is accepted.
+       A ``SYNC_PERIOD`` write applies from the next comparison of the
+       periodic counter. Commands take effect in the order they are sent.
+   * - A ``STATUS.error`` clear in the same ``clk_core`` cycle as a new error.
+     - The error stays set.
+   * - A retire group with more than one closing lane.
+     - ``STATUS.error`` is set, the group and the open segment are discarded,
+       and the next accepted lane is an anchor with a sync of reason error.
+       Segments closed before the group are sent normally.
+   * - A disable while a periodic sync request waits for a boundary.
+     - The request is dropped, because the next enable starts with an anchor
+       sync. A pending restart mark is kept and is carried by that sync.
+   * - The core's two groups after ``rt_stall_req`` rises.
+     - Both are accepted and the queue does not overflow.
+   * - ``div_phase``.
+     - The phase counter loads whenever ``div_phase`` is high. It must be high
+       exactly one cycle in four at a fixed phase from power-on. A change of
+       phase while the trace or debug domain is out of reset shortens a
+       divided clock cycle and is outside the interface.
+   * - A reset of one domain during a transfer on another domain's port.
+     - The transfer completes under its own port's handshake. The effects on
+       the data are those in the reset table above.
