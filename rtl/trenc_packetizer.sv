@@ -1,0 +1,400 @@
+// Trace packetizer
+
+module trenc_packetizer #(
+  parameter int DEPTH = 24
+) (
+  input  logic         clk_trc,
+  input  logic         rst_trc,
+  input  logic         buf_hold_trc,
+  input  logic         test_mode,
+
+  input  logic [1:0]   record_valid,
+  input  logic [127:0] record_0,
+  input  logic [127:0] record_1,
+  output logic         record_ready,
+
+  output logic         trc_valid,
+  output logic [63:0]  trc_data,
+  input  logic         trc_ready
+);
+
+  localparam logic [2:0] KIND_HIT = 3'd0;
+  localparam logic [2:0] KIND_MISS = 3'd1;
+  localparam logic [2:0] KIND_DRAIN = 3'd2;
+  localparam logic [2:0] KIND_END = 3'd3;
+  localparam logic [2:0] KIND_SYNC = 3'd4;
+
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam int TREE_WIDTH = 1 << POINTER_WIDTH;
+
+  logic [127:0]             record [2];
+  logic [2:0]               kind [2];
+  logic [1:0]               has_target;
+  logic [47:0]              lane_reference [2];
+  logic [47:0]              reference_after;
+  logic [47:0]              reference_q;
+  logic [121:0]             packet [2];
+  logic [6:0]               packet_length [2];
+  logic [1:0]               packet_sync;
+  logic [1:0]               packet_end;
+
+  logic [1:0]               slot_valid_q;
+  logic [121:0]             slot_packet_q [2];
+  logic [6:0]               slot_length_q [2];
+  logic [1:0]               slot_sync_q;
+  logic [1:0]               slot_end_q;
+
+  logic [191:0]             accumulator_q;
+  logic [191:0]             accumulator_next;
+  logic [7:0]               fill_q;
+  logic [7:0]               fill_next;
+  logic [1:0]               ones_count_q;
+  logic                     sync_prefix;
+  logic                     lead_end_q;
+  logic                     append_end;
+  logic [7:0]               end_padded;
+  logic                     beat_ready;
+  logic                     emit_bits;
+  logic                     emit_ones;
+  logic [7:0]               residue;
+  logic                     take_0;
+  logic                     take_1;
+  logic [7:0]               pair_length;
+  logic [7:0]               intake_length;
+  logic                     end_taken;
+  logic [127:0]             second_packet;
+  logic [127:0]             merged;
+  logic [7:0]               sum;
+  logic [7:0]               padded;
+
+  logic                     fifo_write;
+  logic [63:0]              fifo_write_data;
+  logic [POINTER_WIDTH-1:0] write_pointer_q;
+  logic [POINTER_WIDTH-1:0] read_pointer_q;
+  logic [COUNT_WIDTH-1:0]   fifo_count_q;
+  logic                     fifo_full;
+  logic [DEPTH-1:0]         entry_write;
+  logic [DEPTH-1:0]         entry_clock;
+  logic [63:0]              entry_data [DEPTH];
+  logic [63:0]              tree [TREE_WIDTH];
+  logic [63:0]              head_data;
+  logic                     offer_load;
+  logic                     trc_valid_q;
+  logic [63:0]              trc_data_q;
+
+  assign record[0] = record_0;
+  assign record[1] = record_1;
+
+  // Pick up the record kinds and targets
+  for (genvar lane = 0; lane < 2; lane++) begin : decode
+    assign kind[lane] = record[lane][127:125];
+    assign has_target[lane] = record[lane][64] & ((kind[lane] == KIND_HIT) | (kind[lane] == KIND_MISS) | (kind[lane] == KIND_DRAIN));
+  end
+
+  // Chain the compression reference through the pair
+  // Every sync sets the reference to its own address, so a decoder can start at any sync.
+  always_comb begin
+    lane_reference[0] = reference_q;
+    if ((kind[0] == KIND_SYNC) | has_target[0]) begin
+      lane_reference[1] = record[0][113:66];
+    end else begin
+      lane_reference[1] = reference_q;
+    end
+  end
+
+  always_comb begin
+    if ((kind[1] == KIND_SYNC) | has_target[1]) begin
+      reference_after = record[1][113:66];
+    end else begin
+      reference_after = lane_reference[1];
+    end
+  end
+
+  // Encode each record into packet bits and a length
+  for (genvar lane = 0; lane < 2; lane++) begin : encode
+    logic [47:0]  target;
+    logic [47:0]  difference;
+    logic [5:0]   byte_differs;
+    logic         repeated;
+    logic [2:0]   last_byte;
+    logic [5:0]   byte_keep;
+    logic [47:0]  byte_mask;
+    logic [53:0]  target_field;
+    logic [6:0]   target_length;
+    logic [5:0]   last_outcome;
+    logic [47:0]  outcome_mask;
+    logic [101:0] literal_body;
+    logic [9:0]   check;
+
+    assign target = record[lane][113:66];
+
+    // Compare the target with the reference by bytes
+    assign difference = target ^ lane_reference[lane];
+
+    for (genvar index = 0; index < 6; index++) begin : compare
+      assign byte_differs[index] = |difference[8 * index +: 8];
+      assign byte_mask[8 * index +: 8] = {8{byte_keep[index]}};
+    end
+
+    assign repeated = byte_differs == 6'd0;
+    assign byte_keep = ~(6'b111110 << last_byte);
+
+    always_comb begin
+      last_byte = 3'd0;
+      for (int index = 1; index < 6; index++) begin
+        if (byte_differs[index]) begin
+          last_byte = 3'(index);
+        end
+      end
+    end
+
+    // Build the target field
+    always_comb begin
+      if (~has_target[lane]) begin
+        target_field = 54'd0;
+        target_length = 7'd1;
+      end else if (repeated) begin
+        target_field = {51'd0, 1'b1, record[lane][65], 1'b1};
+        target_length = 7'd3;
+      end else begin
+        target_field = {target & byte_mask, last_byte, 1'b0, record[lane][65], 1'b1};
+        target_length = 7'd14 + {1'b0, last_byte, 3'd0};
+      end
+    end
+
+    // Put the target field behind the outcome bits
+    assign last_outcome = record[lane][53:48];
+    assign check = record[lane][63:54];
+
+    assign outcome_mask = ~({{47{1'b1}}, 1'b0} << last_outcome);
+
+    assign literal_body = {54'd0, record[lane][47:0] & outcome_mask} | ({47'd0, target_field, 1'b0} << last_outcome);
+
+    // Select the packet of the record kind
+    always_comb begin
+      packet[lane] = 122'd0;
+      packet_length[lane] = 7'd0;
+      case (kind[lane])
+        KIND_HIT: begin
+          packet[lane] = {56'd0, target_field, record[lane][9:0], 2'b00};
+          packet_length[lane] = 7'd12 + target_length;
+        end
+        KIND_MISS: begin
+          packet[lane] = {1'b0, literal_body, check, last_outcome, 3'b010};
+          packet_length[lane] = 7'd20 + {1'b0, last_outcome} + target_length;
+        end
+        KIND_DRAIN: begin
+          packet[lane] = {literal_body, check, last_outcome, 4'b0110};
+          packet_length[lane] = 7'd21 + {1'b0, last_outcome} + target_length;
+        end
+        KIND_END: begin
+          packet[lane] = {118'd0, 4'b1110};
+          packet_length[lane] = 7'd4;
+        end
+        KIND_SYNC: begin
+          packet[lane] = {6'd0, record[lane][63:0], record[lane][113:66], record[lane][114], record[lane][65:64], 1'b0};
+          packet_length[lane] = 7'd116;
+        end
+        default: begin
+          packet[lane] = 122'd0;
+          packet_length[lane] = 7'd0;
+        end
+      endcase
+    end
+
+    assign packet_sync[lane] = kind[lane] == KIND_SYNC;
+    assign packet_end[lane] = kind[lane] == KIND_END;
+  end
+
+  // Hold the encoded pair
+  assign record_ready = ~buf_hold_trc & (~slot_valid_q[0] | (take_0 & (take_1 | ~slot_valid_q[1])));
+
+  always_ff @(posedge clk_trc) begin
+    if (buf_hold_trc) begin
+      slot_valid_q <= 2'b00;
+      reference_q <= 48'd0;
+    end else if (record_ready) begin
+      slot_valid_q <= record_valid;
+      if (record_valid[0]) begin
+        reference_q <= record_valid[1] ? reference_after : lane_reference[1];
+      end
+    end else if (take_0) begin
+      slot_valid_q <= {1'b0, slot_valid_q[1]};
+    end
+  end
+
+  always_ff @(posedge clk_trc) begin
+    if (record_ready) begin
+      slot_packet_q[0] <= packet[0];
+      slot_packet_q[1] <= packet[1];
+      slot_length_q[0] <= packet_length[0];
+      slot_length_q[1] <= packet_length[1];
+      slot_sync_q <= packet_sync;
+      slot_end_q <= packet_end;
+    end else if (take_0) begin
+      slot_packet_q[0] <= slot_packet_q[1];
+      slot_length_q[0] <= slot_length_q[1];
+      slot_sync_q[0] <= slot_sync_q[1];
+      slot_end_q[0] <= slot_end_q[1];
+    end
+  end
+
+  // Close the partial beat with an end packet, then send two beats of ones ahead of a sync body
+  // Zero padding must always follow an end code: an index of way 0, set 0 without a target is
+  // thirteen zero bits and would otherwise read as padding.
+  assign sync_prefix = slot_valid_q[0] & slot_sync_q[0] & (ones_count_q != 2'd2);
+  assign beat_ready = fill_q >= 8'd64;
+  assign emit_bits = ~buf_hold_trc & ~fifo_full & beat_ready;
+  assign emit_ones = ~buf_hold_trc & ~fifo_full & sync_prefix & (fill_q == 8'd0);
+
+  always_comb begin
+    if (~emit_bits) begin
+      residue = fill_q;
+    end else if (beat_ready) begin
+      residue = fill_q - 8'd64;
+    end else begin
+      residue = 8'd0;
+    end
+  end
+
+  assign append_end = ~buf_hold_trc & sync_prefix & ~lead_end_q & (residue != 8'd0) & (residue < 8'd64);
+  assign end_padded = (residue < 8'd61) ? 8'd64 : 8'd128;
+
+  // Take one or both packets while less than a beat is left
+  assign pair_length = {1'b0, slot_length_q[0]} + {1'b0, slot_length_q[1]};
+  assign take_0 = ~buf_hold_trc & slot_valid_q[0] & (residue < 8'd64) & (~slot_sync_q[0] | (ones_count_q == 2'd2));
+  assign take_1 = take_0 & slot_valid_q[1] & ~slot_end_q[0] & ~slot_sync_q[1] & (pair_length <= 8'd128);
+
+  assign second_packet = take_1 ? {6'd0, slot_packet_q[1]} : 128'd0;
+  assign merged = {6'd0, slot_packet_q[0]} | (second_packet << slot_length_q[0]);
+  assign intake_length = take_1 ? pair_length : {1'b0, slot_length_q[0]};
+  assign end_taken = slot_end_q[0] | (take_1 & slot_end_q[1]);
+  assign sum = residue + intake_length;
+
+  // Pad to the beat boundary after an end packet
+  assign padded = (sum[5:0] == 6'd0) ? sum : {sum[7:6] + 2'd1, 6'd0};
+
+  always_comb begin
+    if (append_end) begin
+      fill_next = end_padded;
+    end else if (~take_0) begin
+      fill_next = residue;
+    end else if (end_taken) begin
+      fill_next = padded;
+    end else begin
+      fill_next = sum;
+    end
+  end
+
+  // Append the packets behind the bits left in the accumulator
+  always_comb begin
+    accumulator_next = emit_bits ? {64'd0, accumulator_q[191:64]} : accumulator_q;
+    if (take_0) begin
+      accumulator_next = accumulator_next | ({64'd0, merged} << residue[5:0]);
+    end
+    if (append_end) begin
+      accumulator_next = accumulator_next | ({188'd0, 4'b1110} << residue[5:0]);
+    end
+  end
+
+  always_ff @(posedge clk_trc) begin
+    if (buf_hold_trc) begin
+      accumulator_q <= 192'd0;
+      fill_q <= 8'd0;
+      ones_count_q <= 2'd0;
+      lead_end_q <= 1'b0;
+    end else begin
+      accumulator_q <= accumulator_next;
+      fill_q <= fill_next;
+      if (append_end) begin
+        lead_end_q <= 1'b1;
+      end else if (take_0 & slot_sync_q[0]) begin
+        lead_end_q <= 1'b0;
+      end
+      if (emit_ones) begin
+        ones_count_q <= ones_count_q + 2'd1;
+      end else if (take_0 & slot_sync_q[0]) begin
+        ones_count_q <= 2'd0;
+      end
+    end
+  end
+
+  // Write one beat a cycle into the output FIFO
+  assign fifo_write = emit_bits | emit_ones;
+  assign fifo_write_data = emit_ones ? {64{1'b1}} : accumulator_q[63:0];
+  assign fifo_full = fifo_count_q == COUNT_WIDTH'(DEPTH);
+
+  for (genvar index = 0; index < DEPTH; index++) begin : entry
+    assign entry_write[index] = fifo_write & (write_pointer_q == POINTER_WIDTH'(index));
+
+    logic [63:0] value_q;
+
+    always_ff @(posedge entry_clock[index]) begin
+      value_q <= fifo_write_data;
+    end
+
+    assign entry_data[index] = value_q;
+  end
+
+  trenc_clock_gate u_entry_gate [DEPTH-1:0] (
+    .clk         (clk_trc),
+    .enable      (entry_write),
+    .test_enable (test_mode),
+    .gclk        (entry_clock)
+  );
+
+  // Select the head entry through a tree of 2:1 multiplexers
+  always_comb begin
+    for (int leaf = 0; leaf < TREE_WIDTH; leaf++) begin
+      tree[leaf] = (leaf < DEPTH) ? entry_data[leaf] : 64'd0;
+    end
+    for (int level = 0; level < POINTER_WIDTH; level++) begin
+      for (int node = 0; node < TREE_WIDTH / 2; node++) begin
+        if (node < (TREE_WIDTH >> (level + 1))) begin
+          tree[node] = read_pointer_q[level] ? tree[2 * node + 1] : tree[2 * node];
+        end
+      end
+    end
+    head_data = tree[0];
+  end
+
+  // Move the FIFO pointers
+  assign offer_load = ~buf_hold_trc & (fifo_count_q != COUNT_WIDTH'(0)) & (~trc_valid_q | trc_ready);
+
+  always_ff @(posedge clk_trc) begin
+    if (buf_hold_trc) begin
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+      fifo_count_q <= '0;
+    end else begin
+      if (fifo_write) begin
+        write_pointer_q <= (write_pointer_q == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer_q + 1'b1;
+      end
+      if (offer_load) begin
+        read_pointer_q <= (read_pointer_q == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer_q + 1'b1;
+      end
+      fifo_count_q <= fifo_count_q + COUNT_WIDTH'(fifo_write) - COUNT_WIDTH'(offer_load);
+    end
+  end
+
+  // Offer the head beat on the trace bus
+  // A core-only reset holds the buffer unit but leaves the offered beat in place until
+  // the funnel takes it, because valid must not fall before the transfer completes.
+  always_ff @(posedge clk_trc) begin
+    if (rst_trc) begin
+      trc_valid_q <= 1'b0;
+      trc_data_q <= 64'd0;
+    end else if (offer_load) begin
+      trc_valid_q <= 1'b1;
+      trc_data_q <= head_data;
+    end else if (trc_ready) begin
+      trc_valid_q <= 1'b0;
+    end
+  end
+
+  // Withdraw valid in the first cycle of a trace reset
+  assign trc_valid = trc_valid_q & ~rst_trc;
+  assign trc_data = trc_data_q;
+
+endmodule
