@@ -1,0 +1,290 @@
+# Floorplan check
+
+set database $::env(CHECK_ODB)
+puts "check: $database against the floorplan targets"
+read_db $database
+set block [ord::get_db_block]
+set micron [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "check: FAIL $message"
+  incr failures
+}
+
+proc pass {message} {
+  puts "check: pass $message"
+}
+
+# Read the flow settings
+set settings {}
+set config [open $::env(PROJECT_DIR)/flow/config.mk]
+foreach line [split [read $config] "\n"] {
+  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if {![dict exists $settings $name]} {
+    fail "flow/config.mk sets no $name"
+    dict set settings $name 0
+  }
+}
+
+# Check the routing layers
+set min_layer [dict get $settings MIN_ROUTING_LAYER]
+set max_layer [dict get $settings MAX_ROUTING_LAYER]
+if {$max_layer eq "M7" && $min_layer in {M1 M2}} {
+  pass "signal layers $min_layer to $max_layer"
+} else {
+  fail "signal layers $min_layer to $max_layer, not within M1 to M7"
+}
+
+# Check the outline settings and the core
+set core [$block getCoreArea]
+set core_left [$core xMin]
+set core_right [$core xMax]
+set core_bottom [$core yMin]
+set core_top [$core yMax]
+set ratio [expr {double([$core dx]) / [$core dy]}]
+if {[dict get $settings CORE_UTILIZATION] == 54 && $ratio >= 1.4 && $ratio <= 1.6} {
+  pass [format "core %.2f x %.2f um (%.2f:1) from 54%% utilization" \
+    [expr {[$core dx] / $micron}] [expr {[$core dy] / $micron}] $ratio]
+} else {
+  fail [format "core %.2f:1 from %s%% utilization, not 1.5:1 from 54%%" $ratio \
+    [dict get $settings CORE_UTILIZATION]]
+}
+
+# Collect the macros and the placed cells
+set ways {}
+set banks {}
+set macro_area 0.0
+set cell_area 0.0
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+    continue
+  }
+  set macro_area [expr {$macro_area + $area}]
+  set name [$inst getName]
+  if {[regexp {u_dictionary[./]u_way_([0-7])[./]u_macro$} $name -> way]} {
+    dict set ways $way $inst
+  } elseif {[regexp {u_path_buffer[./]u_bank_([01])_(low|high)[./]u_macro$} $name -> bank half]} {
+    dict set banks $bank,$half $inst
+  } else {
+    fail "macro $name is not a dictionary way or a buffer bank"
+  }
+}
+if {[dict size $ways] != 8 || [dict size $banks] != 4} {
+  fail "found [dict size $ways] dictionary ways and [dict size $banks] buffer banks, not 8 and 4"
+  exit 1
+}
+
+# Check the utilization
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}]
+if {$utilization >= 50 && $utilization <= 62} {
+  pass [format "utilization %.1f%%" $utilization]
+} else {
+  fail [format "utilization %.1f%%, outside 50%% to 62%%" $utilization]
+}
+
+# Check orientation and placement of every macro
+set tolerance [expr {0.1 * $micron}]
+foreach inst [concat [dict values $ways] [dict values $banks]] {
+  set orientation [$inst getOrient]
+  if {$orientation ni {R0 MY}} {
+    fail "[$inst getName] is $orientation, not R0 or MY"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "[$inst getName] is not fixed"
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < $core_left || [$box xMax] > $core_right || [$box yMin] < $core_bottom \
+      || [$box yMax] > $core_top} {
+    fail "[$inst getName] lies outside the core"
+  }
+}
+
+# Check one macro row of four face-to-face pairs, flush with the side edges
+proc box {inst} {
+  return [$inst getBBox]
+}
+set row_bottom [[box [dict get $ways 0]] yMin]
+for {set way 0} {$way < 8} {incr way} {
+  if {abs([[box [dict get $ways $way]] yMin] - $row_bottom) > $tolerance} {
+    fail "dictionary way $way is not in the row of way 0"
+  }
+}
+if {abs([[box [dict get $ways 0]] xMin] - $core_left) > $tolerance} {
+  fail "dictionary way 0 is not flush with the west core edge"
+}
+if {abs([[box [dict get $ways 7]] xMax] - $core_right) > $tolerance} {
+  fail "dictionary way 7 is not flush with the east core edge"
+}
+
+# Check each pair: mirrored west macro, pins facing a channel of 15 um or more
+proc check_pair {label west east} {
+  global micron
+  set gap [expr {([[box $east] xMin] - [[box $west] xMax]) / $micron}]
+  if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+    fail "$label is [$west getOrient]/[$east getOrient], not face to face (MY/R0)"
+  } elseif {$gap < 15.0} {
+    fail [format "%s channel is %.2f um, below 15 um" $label $gap]
+  } else {
+    pass [format "%s face to face, channel %.2f um" $label $gap]
+  }
+}
+foreach {west east} {0 1 2 3 4 5 6 7} {
+  check_pair "ways $west and $east" [dict get $ways $west] [dict get $ways $east]
+}
+check_pair "bank 0" [dict get $banks 0,low] [dict get $banks 0,high]
+check_pair "bank 1" [dict get $banks 1,low] [dict get $banks 1,high]
+
+# Check that the gaps between pairs are abutted or wide enough for tapped rows
+foreach {west east} {1 2 3 4 5 6} {
+  set gap [expr {([[box [dict get $ways $east]] xMin] - [[box [dict get $ways $west]] xMax]) / $micron}]
+  if {$gap > 0.1 && $gap < 14.0} {
+    fail [format "gap of %.2f um between ways %d and %d" $gap $west $east]
+  }
+}
+
+# Check the buffer banks in the south band, flush with the south edge
+foreach {key inst} $banks {
+  if {[[box $inst] yMax] > $row_bottom} {
+    fail "buffer bank $key reaches into the dictionary row"
+  }
+  if {abs([[box $inst] yMin] - $core_bottom) > $tolerance} {
+    fail "buffer bank $key is not flush with the south core edge"
+  }
+}
+pass [format "dictionary row at y %.2f um, buffer banks in the south band" \
+  [expr {($row_bottom - $core_bottom) / $micron}]]
+
+# Check row halos: the setting, the rows and the placed cells
+set halo_x [expr {[dict get $settings MACRO_ROWS_HALO_X] * $micron}]
+set halo_y [expr {[dict get $settings MACRO_ROWS_HALO_Y] * $micron}]
+if {$halo_x <= 0 || $halo_x > 1.5 * $micron || $halo_y <= 0} {
+  fail "row halo [dict get $settings MACRO_ROWS_HALO_X] um, not an explicit halo of 1.5 um or less"
+}
+set keepouts {}
+foreach inst [concat [dict values $ways] [dict values $banks]] {
+  set macro [box $inst]
+  lappend keepouts [list [$inst getName] [expr {[$macro xMin] - $halo_x + 1}] \
+    [expr {[$macro yMin] - $halo_y + 1}] [expr {[$macro xMax] + $halo_x - 1}] \
+    [expr {[$macro yMax] + $halo_y - 1}]]
+}
+proc inside {box keepout} {
+  lassign $keepout name left bottom right top
+  return [expr {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom \
+    && [$box yMin] < $top}]
+}
+set bad_rows 0
+foreach row [$block getRows] {
+  foreach keepout $keepouts {
+    if {[inside [$row getBBox] $keepout]} {
+      incr bad_rows
+    }
+  }
+}
+
+# Global placement does not legalize and spills cells over macro edges, so
+# before detailed placement a cell over a macro is only counted. The rows keep
+# the halo clear once cells are legalized.
+set legalized [expr {![regexp {/(2_[^/]*|3_[1-4]_[^/]*)\.odb$} $database]}]
+set bad_cells 0
+foreach inst $cells {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+  set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+  foreach macro [concat [dict values $ways] [dict values $banks]] {
+    set body [box $macro]
+    if {$x > [$body xMin] && $x < [$body xMax] && $y > [$body yMin] && $y < [$body yMax]} {
+      incr bad_cells
+    }
+  }
+}
+if {$bad_rows > 0} {
+  fail "$bad_rows rows inside a macro halo"
+} else {
+  pass "no row inside a macro halo"
+}
+if {$bad_cells > 0 && $legalized} {
+  fail "$bad_cells cells over a macro"
+} elseif {$bad_cells > 0} {
+  puts "check: note $bad_cells cells centred over a macro before legalization"
+}
+
+# Check the pin sides
+set die [$block getDieArea]
+set sides {
+  north {clk_core div_phase rst_core_n rt_valid* rt_type* rt_taken* rt_target* rt_stall_req}
+  south {trc_valid trc_data* trc_ready dbg_in_valid dbg_in_data* dbg_in_ready dbg_out_valid
+    dbg_out_data* dbg_out_ready rst_trc_n rst_dbg_n}
+  east {clk_ts ts_gray*}
+  west {test_mode scan_en scan_in* scan_out*}
+}
+set wrong 0
+set counted 0
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set expected ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set expected $side
+      }
+    }
+  }
+  if {$expected eq ""} {
+    fail "port $name has no edge"
+    continue
+  }
+  set pins [$term getBPins]
+  if {[llength $pins] == 0} {
+    fail "port $name is not placed"
+    continue
+  }
+  set pin [[lindex $pins 0] getBBox]
+  set found ""
+  if {[$pin yMax] >= [$die yMax]} {
+    set found north
+  } elseif {[$pin yMin] <= [$die yMin]} {
+    set found south
+  } elseif {[$pin xMax] >= [$die xMax]} {
+    set found east
+  } elseif {[$pin xMin] <= [$die xMin]} {
+    set found west
+  }
+  set layer [[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer]
+  if {[$layer getRoutingLevel] > 7} {
+    fail "port $name is on [$layer getName], above M7"
+  }
+  incr counted
+  if {$found ne $expected} {
+    fail "port $name is on the ${found} edge, not the $expected edge"
+    incr wrong
+  }
+}
+if {$wrong == 0} {
+  pass "$counted ports on their edges"
+}
+
+# Report the verdict
+if {$failures > 0} {
+  puts "check: $failures failures"
+  exit 1
+}
+puts "check: floorplan passed"

@@ -1,0 +1,44 @@
+# Flow settings for trenc
+
+# design
+export DESIGN_NAME     = trenc
+export DESIGN_NICKNAME = trenc
+export PLATFORM        = asap7
+export FLOW_VARIANT    = base
+
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(TRENC_RTL))
+export SDC_FILE       = $(PROJECT_DIR)/constraints/trenc_func.sdc
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# The register file ships no layout, so the GDS merge must accept an empty cell.
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+export SYNTH_HDL_FRONTEND    = slang
+export CORNER                = WC
+export ASAP7_USE_VT          = LVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE        =
+export SYNTH_ARGS            = -noabc
+
+# floorplan
+export CORE_UTILIZATION   = 54
+export CORE_ASPECT_RATIO  = 0.667
+export CORE_MARGIN        = 1.08
+export MACRO_ROWS_HALO_X  = 1.08
+export MACRO_ROWS_HALO_Y  = 1.08
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+
+export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/outline.tcl
+export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/macros.tcl
+export TAPCELL_TCL          = $(PROJECT_DIR)/flow/taps.tcl
+export PDN_TCL              = $(PROJECT_DIR)/flow/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export PLACE_DENSITY        = 0.60
