@@ -35,8 +35,9 @@ module trenc (
   output logic [15:0]  scan_out
 );
 
-  // Output FIFO depth, set from the first synthesis
-  localparam int FIFO_DEPTH = 24;
+  // Output FIFO depth: the first synthesis projected about 55,000 cells with hold buffers at 24
+  // entries, so the depth takes the smallest value of its range to come nearest 48,000
+  localparam int FIFO_DEPTH = 16;
 
   logic clk_trc;
   logic clk_dbg;
