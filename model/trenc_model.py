@@ -21,6 +21,7 @@ REASON_ERROR = 3
 SETS = 128
 WAYS = 8
 MAX_SEGMENT = 48
+INDEX_BITS_NO_TARGET = 13
 LONGEST_PACKET = 121
 END_CODE = [0, 1, 1, 1]
 
@@ -101,6 +102,8 @@ class PathBuilder:
         self.error = False
         self.anchored = False
         self.anchor_reason = REASON_ANCHOR
+        # The model starts just after a power-on reset, so the first sync is a restart sync
+        self.restart_pending = True
         self.bits = []
         self.start = None
         self.counter = 0
@@ -150,8 +153,10 @@ class PathBuilder:
             if not self.anchored:
                 self.anchored = True
                 self.start = target
-                output.append({"kind": "SYNC", "reason": self.anchor_reason, "restart": 0,
+                reason = REASON_RESTART if self.restart_pending else self.anchor_reason
+                output.append({"kind": "SYNC", "reason": reason, "restart": int(self.restart_pending),
                                "address": target, "timestamp": timestamp})
+                self.restart_pending = False
                 self.counter = 0
                 request = False
                 continue
@@ -454,7 +459,9 @@ class Decoder:
 
     def index_zero_fits(self, length):
         entry = self.dictionary.entry_at(0)
-        return length % 13 == 0 and entry is not None and len(entry_bits(entry)) == MAX_SEGMENT
+        if length % INDEX_BITS_NO_TARGET or entry is None:
+            return False
+        return len(entry_bits(entry)) == MAX_SEGMENT
 
     def packet(self, records, after_end):
         # read the header, only END may follow END

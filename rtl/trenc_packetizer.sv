@@ -51,9 +51,8 @@ module trenc_packetizer #(
   logic [7:0]               fill_next;
   logic [1:0]               ones_count_q;
   logic                     sync_prefix;
-  logic                     lead_end_q;
-  logic                     append_end;
-  logic [7:0]               end_padded;
+  logic                     end_now;
+  logic [67:0]              end_code;
   logic                     beat_ready;
   logic                     emit_bits;
   logic                     emit_ones;
@@ -242,11 +241,14 @@ module trenc_packetizer #(
 
   // Close the partial beat with an end packet, then send two beats of ones ahead of a sync body
   // Zero padding must always follow an end code: an index of way 0, set 0 without a target is
-  // thirteen zero bits and would otherwise read as padding.
+  // thirteen zero bits and would otherwise read as padding. The end code goes out with the
+  // partial beat in the same cycle, so a sync costs no bubble on a saturated bus.
   assign sync_prefix = slot_valid_q[0] & slot_sync_q[0] & (ones_count_q != 2'd2);
   assign beat_ready = fill_q >= 8'd64;
   assign emit_bits = ~buf_hold_trc & ~fifo_full & beat_ready;
   assign emit_ones = ~buf_hold_trc & ~fifo_full & sync_prefix & (fill_q == 8'd0);
+  assign end_now = ~buf_hold_trc & ~fifo_full & sync_prefix & ~beat_ready & (fill_q != 8'd0);
+  assign end_code = {64'd0, 4'b1110} << fill_q[5:0];
 
   always_comb begin
     if (~emit_bits) begin
@@ -258,12 +260,10 @@ module trenc_packetizer #(
     end
   end
 
-  assign append_end = ~buf_hold_trc & sync_prefix & ~lead_end_q & (residue != 8'd0) & (residue < 8'd64);
-  assign end_padded = (residue < 8'd61) ? 8'd64 : 8'd128;
 
   // Take one or both packets while less than a beat is left
   assign pair_length = {1'b0, slot_length_q[0]} + {1'b0, slot_length_q[1]};
-  assign take_0 = ~buf_hold_trc & slot_valid_q[0] & (residue < 8'd64) & (~slot_sync_q[0] | (ones_count_q == 2'd2));
+  assign take_0 = ~buf_hold_trc & slot_valid_q[0] & (residue < 8'd64) & ~end_now & (~slot_sync_q[0] | (ones_count_q == 2'd2) | ((ones_count_q == 2'd1) & emit_ones));
   assign take_1 = take_0 & slot_valid_q[1] & ~slot_end_q[0] & ~slot_sync_q[1] & (pair_length <= 8'd128);
 
   assign second_packet = take_1 ? {6'd0, slot_packet_q[1]} : 128'd0;
@@ -276,8 +276,8 @@ module trenc_packetizer #(
   assign padded = (sum[5:0] == 6'd0) ? sum : {sum[7:6] + 2'd1, 6'd0};
 
   always_comb begin
-    if (append_end) begin
-      fill_next = end_padded;
+    if (end_now) begin
+      fill_next = (fill_q > 8'd60) ? 8'd64 : 8'd0;
     end else if (~take_0) begin
       fill_next = residue;
     end else if (end_taken) begin
@@ -293,8 +293,8 @@ module trenc_packetizer #(
     if (take_0) begin
       accumulator_next = accumulator_next | ({64'd0, merged} << residue[5:0]);
     end
-    if (append_end) begin
-      accumulator_next = accumulator_next | ({188'd0, 4'b1110} << residue[5:0]);
+    if (end_now) begin
+      accumulator_next = {188'd0, end_code[67:64]};
     end
   end
 
@@ -303,26 +303,29 @@ module trenc_packetizer #(
       accumulator_q <= 192'd0;
       fill_q <= 8'd0;
       ones_count_q <= 2'd0;
-      lead_end_q <= 1'b0;
     end else begin
       accumulator_q <= accumulator_next;
       fill_q <= fill_next;
-      if (append_end) begin
-        lead_end_q <= 1'b1;
-      end else if (take_0 & slot_sync_q[0]) begin
-        lead_end_q <= 1'b0;
-      end
-      if (emit_ones) begin
-        ones_count_q <= ones_count_q + 2'd1;
-      end else if (take_0 & slot_sync_q[0]) begin
+      if (take_0 & slot_sync_q[0]) begin
         ones_count_q <= 2'd0;
+      end else if (emit_ones) begin
+        ones_count_q <= ones_count_q + 2'd1;
       end
     end
   end
 
   // Write one beat a cycle into the output FIFO
-  assign fifo_write = emit_bits | emit_ones;
-  assign fifo_write_data = emit_ones ? {64{1'b1}} : accumulator_q[63:0];
+  assign fifo_write = emit_bits | emit_ones | end_now;
+
+  always_comb begin
+    if (emit_ones) begin
+      fifo_write_data = {64{1'b1}};
+    end else if (end_now) begin
+      fifo_write_data = accumulator_q[63:0] | end_code[63:0];
+    end else begin
+      fifo_write_data = accumulator_q[63:0];
+    end
+  end
   assign fifo_full = fifo_count_q == COUNT_WIDTH'(DEPTH);
 
   for (genvar index = 0; index < DEPTH; index++) begin : entry
