@@ -6,4 +6,4 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
 help:
-	@echo "targets: synth floorplan place early check-floorplan cells flow-report"
+	@echo "targets: synth floorplan place early check-floorplan cells flow-report place-image"

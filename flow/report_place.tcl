@@ -35,7 +35,7 @@ foreach group [sta::path_group_names] {
   }
   puts [format "%-8s %-22s %10.1f %12.1f %8d" $mode $group $wns $tns [llength $failing]]
 }
-report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -group_path_count 20 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Report utilization once, with the functional mode
