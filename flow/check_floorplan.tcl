@@ -282,6 +282,49 @@ if {$wrong == 0} {
   pass "$counted ports on their edges"
 }
 
+# Check that no two macros overlap
+set macros [concat [dict values $ways] [dict values $banks]]
+set overlaps 0
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] >= [$second getName]} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      fail "[$first getName] overlaps [$second getName]"
+      incr overlaps
+    }
+  }
+}
+if {$overlaps == 0} {
+  pass "no two macros overlap"
+}
+
+# Check that every supply pin is on a supply net of its kind
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] != $kind} {
+      if {$unconnected < 5} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net"
+      }
+      incr unconnected
+    }
+  }
+}
+if {$unconnected == 0} {
+  pass "every supply pin is on a supply net"
+} else {
+  fail "$unconnected supply pins unconnected"
+}
+
 # Report the verdict
 if {$failures > 0} {
   puts "check: $failures failures"

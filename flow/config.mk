@@ -41,4 +41,5 @@ export PDN_TCL              = $(PROJECT_DIR)/flow/pdn.tcl
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_place.tcl
 export PLACE_DENSITY        = 0.60

@@ -38,7 +38,7 @@ STAMP_SYNTH = cat $(TRENC_RTL); $(call config_section,part !~ /floorplan|placeme
 	echo "$(SYNTH_DONT_USE)"
 STAMP_FLOORPLAN = cat flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
 	$(FLOW_SDC); $(call config_section,part == "floorplan"); echo "$(FLOW_DONT_USE)"
-STAMP_PLACE = cat flow/pins.tcl; $(call config_section,part == "placement")
+STAMP_PLACE = cat flow/pins.tcl flow/post_place.tcl; $(call config_section,part == "placement")
 
 # compare one stamp, and on a change run the removal that follows
 define check_stamp

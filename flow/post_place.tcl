@@ -1,0 +1,4 @@
+# After global placement
+
+# Join the supply pins of buffers that placement added
+global_connect
