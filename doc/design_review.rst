@@ -6,7 +6,12 @@ The plan was reviewed by working concrete cases through it and recomputing its
 budgets. Each finding below was shown with a failing case, and the plan was
 changed before design work went on. The fixes are part of
 *Towanda-TRENC Specification*. A run named "bench run NAME" is the testbench
-run ``+test=NAME``.
+run ``+test=NAME`` (``make bench TEST=NAME``), and a run named "run NAME" has
+its record in ``runs/``. The table names the run that is meant to show each
+case. It does not report results, which are kept in the README. In the latest
+bench result, every run except counts fails, mainly because the testbench's
+decoder predates the END code that now goes ahead of a sync, so no bench run
+named here shows its case yet.
 
 Findings on the plan
 ====================
@@ -89,21 +94,23 @@ Findings on the plan
      - medium
      - Separate lines for hold buffers and for setup, slew, port and clock
        buffers, 47,800 in total, to be corrected from the first synthesis.
-     - first synthesis cell count by unit and hold-buffer count (not yet run)
+     - runs place-01 and place-02 (cell count by unit). The hold-buffer count
+       after hold repair is not yet run.
    * - R11
      - The central column of the dictionary row would run at 67 to 85%
        density, and the default row halo cut each 15 um channel to 11 um.
      - medium
      - Valid bits and pointers move to the north band, read in stage 5 and
        corrected in stage 6. Row halos beside macros are set explicitly.
-     - placement report of column and channel utilization
+     - run place-02 (utilization of the central column and each channel)
    * - R12
      - Stage 1 was given 389 ps, which ignores uncertainty, setup, derate, the
        port buffer and hold padding.
      - low
      - The derived figure of about 135 ps is stated, and stage 1 stays
        register-only.
-     - sign-off setup and hold on ``rt_*`` inputs (not yet run)
+     - sign-off setup and hold on the ``rt_*`` inputs in ``func`` at SS and FF
+       (not yet run)
 
 Cases on the refined plan
 =========================

@@ -36,9 +36,12 @@ Resets
 The three active-low resets (``rst_core_n`` on the north edge, ``rst_trc_n``
 and ``rst_dbg_n`` on the south edge) may be asserted and released at any time
 and in any order, with no relation to the clocks. Each must stay low for at
-least four periods of its own domain clock, and the clocks must run during
-the reset. You can reset one domain alone, for example the trace domain from
-the funnel, without losing the other domains' state.
+least four periods of its own domain clock, and the clocks must run during the
+reset. The divided clocks run only after ``div_phase`` has been sampled high,
+so ``div_phase`` must have been high at least once before the minimum low time
+of ``rst_trc_n`` and ``rst_dbg_n`` begins to count. You can reset one domain
+alone, for example the trace domain from the funnel, without losing the other
+domains' state.
 
 
 Port budgets
@@ -108,7 +111,10 @@ Scan
 
 Scan uses 16 chains of ``SDFHx1`` flops, stitched by location after placement,
 with a lockup latch where a chain changes clock tree. The flop has only an
-inverted output, so each chain inverts an odd or even number of times. Hold
+inverted output, so each chain inverts an odd or even number of times. The
+chains are not stitched yet. The flops are swapped to ``SDFHx1`` at the
+floorplan, and until stitching each flop's scan input is tied to its own
+output, or to its data input where that output drives nothing. Hold
 ``test_mode`` at 1 and ``scan_en`` at 1 to shift at up to 200 MHz, with the
 scan clock applied at ``clk_core``. In this mode every clock gate is open and
 the timestamp register takes ``clk_core``. Hold ``test_mode`` at 0 in
@@ -123,9 +129,9 @@ functional operation.
    * - chains
      - 16
    * - flops per chain
-     - to be filled from the first scan insertion
+     - not yet known, chains not stitched
    * - inversion parity of each chain
-     - to be filled from the first scan insertion
+     - not yet known, chains not stitched
 
 
 Power
@@ -187,41 +193,52 @@ database, and the README states whether the block is signed off.
 Figures
 =======
 
-The figures below are filled in from the runs as they complete. Until then
-you should take the sizes in *Towanda-TRENC Specification*, section Sizes and
-margins, as estimates.
+The measured figures below come from run place-02 (commit c7d8811), which
+reached global placement with ideal clocks. The slack rests on the
+typical-only SRAM timing view and is an estimate. Hold repair, the clock tree,
+routing and sign-off have not been run. *Towanda-TRENC Specification*, section
+Sizes and margins, gives the figures by unit and by region.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 44 22 34
 
    * - figure
      - target
      - measured
    * - core outline
-     - about 168 x 112 um
-     - to be filled from runs
+     - about 1.5:1
+     - 160.92 x 107.19 um (1.50:1)
    * - utilization
      - 54% at start
-     - to be filled from runs
+     - 54.2% after global placement
    * - cells
      - about 48,000
-     - to be filled from runs
+     - 44,424 after global placement (42,330 after synthesis)
+   * - output FIFO depth
+     - 16 to 28 entries
+     - 16 entries
+   * - SLVT share
+     - 25% at most
+     - 6.0% after global placement
    * - setup slack, ``func``, SS
      - 0 ps or more
-     - to be filled from runs
+     - +104.9 ps on ``clk_core`` after global placement, estimate
+   * - setup slack, ``shift``, SS
+     - 0 ps or more
+     - +1,867.4 ps after global placement, estimate
    * - hold slack, every mode, FF
      - 0 ps or more
-     - to be filled from runs
+     - not yet run
    * - inter-clock skew at exchanging flops
      - 80 ps at most
-     - to be filled from runs
+     - not yet run
    * - static IR drop per rail
      - 3% at most
-     - to be filled from runs
+     - not yet run
    * - branches per core cycle, workload run
      - 4
-     - to be filled from runs
+     - not yet measured
    * - beats per ``clk_trc`` cycle, saturated
      - 1
-     - to be filled from runs
+     - not yet measured

@@ -148,7 +148,11 @@ Ports
      - scan
      - chain outputs, connected by the flow (0 in the RTL)
 
-Every output comes straight from a flop, except ``scan_out`` in the RTL. The
+Every output comes straight from a flop, with two exceptions. ``scan_out`` is
+tied to 0 in the RTL. ``trc_valid``, ``dbg_in_ready`` and ``dbg_out_valid`` are
+each a flop gated by the synchronized reset of their domain, so they are 0 in
+every cycle in which that reset is 1. The reset is itself a flop on the same
+clock, so these outputs also change only at edges of their clock. The
 ports on ``clk_trc`` and ``clk_dbg`` are sampled by the funnel and the debug
 host on their own core/2 and core/4 clocks, whose rising edges are the block's
 divided-clock edges (see *Towanda-TRENC Specification*, section Clocking).
@@ -207,8 +211,10 @@ A group with any valid lane may be presented in cycle c only if
 the core can therefore still present groups in cycles c and c+1, and the block
 accepts both without loss. After it falls in cycle d, groups may be presented
 again from cycle d+2. A group presented against this rule is outside the
-interface, and the block does not detect it. ``rt_stall_req`` is 0 while the
-core domain is in reset.
+interface, and the block does not detect it. ``rt_stall_req`` is 1 in exactly
+the cycles in which the segment queue holds 5 or more entries. It falls at the
+end of the first cycle in which the synchronized core reset is 1 and stays 0
+until the reset ends.
 
 
 Trace bus
@@ -252,8 +258,9 @@ value (0 for an unknown address).
 The link handles one command at a time. ``dbg_in_ready`` stays 1 between the
 command word and the data word of a write, falls at the edge that takes the
 last word of a command, and rises again at the edge that takes its response.
-The response is offered no later than the fourth ``clk_dbg`` edge after the
-edge that takes the last word.
+``dbg_out_valid`` rises at the edge that takes the last word, so the response
+can be taken at the next ``clk_dbg`` edge. A read returns the register value at
+the edge that takes the command word.
 
 Registers
 ---------
@@ -288,13 +295,21 @@ Registers
      - RO, [0] W1C
      - see fields
      - [0] error, sticky, set by a retire rule error, cleared by a core reset
-       or by writing 1 to it. [1] enabled as seen by the core domain. [2]
-       the recent-path buffer holds no unread record. Other bits read 0.
+       or by writing 1 to it. [1] ``CTRL.enable`` as registered by the core
+       domain, 0 during a core reset. [2] buffer empty: no issued record is
+       on its way to the recent-path buffer and every written record has been
+       read out of it, and 1 while the buffer is held by a reset. Records in
+       the segment queue, the packetizer and the output FIFO are not counted.
+       Other bits read 0.
 
 ``CTRL`` and ``SYNC_PERIOD`` are reset by the debug reset. ``STATUS`` bits are
 kept by the core domain, so a debug reset does not clear ``STATUS.error``. A
-write takes effect in the core domain at the first ``clk_core`` edge after the
-``clk_dbg`` edge that updates the register.
+``CTRL`` write takes effect in the core domain at the first ``clk_core`` edge
+after the ``clk_dbg`` edge that updates the register. A ``SYNC_PERIOD`` write
+is used by the periodic comparison from the second ``clk_core`` edge after
+that edge (see *Towanda-TRENC Specification*, section Sync markers). A write
+of 1 to ``STATUS`` bit 0 clears the error at the first ``clk_core`` edge after
+the ``clk_dbg`` edge that takes the data word.
 
 
 Timestamp and test ports
@@ -328,7 +343,8 @@ synchronized reset rises are ordinary transfers.
      - other domain in reset
      - first cycle after its reset
    * - retire port
-     - Groups are dropped. ``rt_stall_req`` is 0.
+     - Groups are dropped. ``rt_stall_req`` is 0 from the second cycle of
+       the reset.
      - On a trace reset, groups are accepted and records are discarded until
        the restart sync. On a debug reset, trace is disabled, so groups are
        dropped and the open segment is drained.
@@ -348,13 +364,13 @@ synchronized reset rises are ordinary transfers.
        the synchronized debug reset is 1. A command in progress and a waiting
        response are dropped.
      - A core reset clears ``STATUS.error``. The link keeps working.
-     - ``dbg_in_ready`` is 1 in the first cycle in which the synchronized reset
-       is 0, and a command word offered then is taken at the edge that ends
-       that cycle.
+     - ``dbg_in_ready`` rises at the edge that ends the first cycle in which
+       the synchronized reset is 0. A command word offered in that first
+       cycle is held off and taken at the edge that ends the second cycle.
    * - timestamp
      - The capture and synchronizer flops have no reset. The binary value is
-       cleared by the core reset and is valid again three ``clk_core`` cycles
-       after it.
+       cleared by the core reset and is valid again from the second
+       ``clk_core`` cycle after it.
      - No effect.
      - No effect.
 
@@ -389,10 +405,13 @@ Requests that meet
        ``clk_dbg`` edge that updates the register. The group in the first
        cycle in which the core domain sees enable low is dropped, and the
        group in the first cycle in which it sees enable high is accepted.
-       A ``SYNC_PERIOD`` write applies from the next comparison of the
-       periodic counter. Commands take effect in the order they are sent.
-   * - A ``STATUS.error`` clear in the same ``clk_core`` cycle as a new error.
-     - The error stays set.
+       A ``SYNC_PERIOD`` write applies one ``clk_core`` cycle later than a
+       ``CTRL`` write. A periodic marker that is already in the queue stays
+       there. Commands take effect in the order they are sent.
+   * - A ``STATUS.error`` clear and a new retire rule error.
+     - An error that is set at the ``clk_core`` edge of the clear or at a
+       later edge stays set. The write response shows the value before such
+       an error.
    * - A retire group with more than one closing lane.
      - ``STATUS.error`` is set, the group and the open segment are discarded,
        and the next accepted lane is an anchor with a sync of reason error.

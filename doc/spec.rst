@@ -12,9 +12,10 @@ same table. Packets leave on a 64-bit valid/ready trace bus to the cluster
 funnel. Configuration arrives on a 32-bit debug link, and every sync packet
 carries a 64-bit SoC timestamp.
 
-The block is one flat level (top module ``trenc``) in ASAP7, with about 48,000
-cells and 12 SRAM macros of the type ``fakeregfile_128x64``. It closes at
-900 MHz together with its own 2:1 and 4:1 divided clocks. You will find the
+The block is one flat level (top module ``trenc``) in ASAP7, with 12 SRAM
+macros of the type ``fakeregfile_128x64`` and 44,424 cells after global
+placement, before the clock tree and hold repair. It runs at 900 MHz together
+with its own 2:1 and 4:1 divided clocks. You will find the
 ports and registers in *Towanda-TRENC Ports and Registers*, and the hook-up in
 *Towanda-TRENC Integration Notes*.
 
@@ -134,7 +135,7 @@ Each domain has its own active-low reset pin. The pin passes through a
 two-flop synchronizer (``trenc_sync``) clocked by its own domain, so both the
 assertion and the release of the internal reset (``rst_core``, ``rst_trc``,
 ``rst_dbg``) are synchronous. Every register with a reset uses that registered
-signal as a synchronous reset, and the handshake outputs are cleared by it too.
+signal as a synchronous reset, and the handshake outputs are gated by it.
 No register has an asynchronous reset, so every register can be a scan flop.
 
 .. list-table::
@@ -178,13 +179,16 @@ three consecutive edges sample 0 and the internal reset is 1 for at least three
 consecutive cycles. That covers everything the reset must clear:
 
 * Every register of the domain clears at the end of the first of these
-  cycles, and stage 1
-  drops the retire group of every cycle in which ``rst_core`` is 1.
+  cycles, and stage 1 drops the retire group of every cycle in which
+  ``rst_core`` is 1.
 * The other domain samples the reset through one register. Three ``clk_core``
   cycles always contain a ``clk_trc`` edge, and every ``clk_trc`` cycle contains
   a ``clk_core`` edge, so the buffer unit is held on both sides.
-* The handshake outputs fall together with the internal reset, so no transfer
-  completes in a cycle in which the logic behind the port is in reset.
+* Each handshake output (``trc_valid``, ``dbg_in_ready``, ``dbg_out_valid``)
+  is its flop gated by the domain's internal reset, so it is 0 in every cycle
+  in which that reset is 1, and no transfer completes while the logic behind
+  the port is in reset. Because the internal reset is itself a flop, the
+  outputs still change only at edges of their clock.
 
 Buffer unit
 -----------
@@ -215,7 +219,9 @@ set clears ``discard`` and is written as the first record. Segments keep
 flowing through the queue and the dictionary meanwhile, and the restart sync
 flushes the table. After a core or trace reset the first packet that begins on
 the trace bus is therefore a sync, and no record decided before it reaches the
-decoder.
+decoder. Power-on is a core reset, so the first sync after power-on is a
+restart sync (reason 2, restart bit 1), even when it is also the anchor of the
+first enable.
 
 
 Pipeline
@@ -269,16 +275,28 @@ registers because the input budget leaves about 135 ps (see
 Stall threshold
 ---------------
 
-The queue holds 16 entries. ``rt_stall_req`` comes straight from a flop that is
-set at the end of cycle c-1 from the queue's occupancy in cycle c-1. The core
-answers it by the rule in *Towanda-TRENC Ports and Registers*, section Retire
-port, so two further groups can arrive after the flop rises. Take i as the last
-cycle in which the queue held at most T entries. The flop may then be 0 up to
-cycle i+1, so groups presented up to cycle i+3 are still allowed. Their writes,
-and those of the groups already in stages 1 to 3, land at the ends of cycles i
-to i+5. That is six groups of up to two entries each, so T + 12 must not
-exceed 16, and the queue raises ``rt_stall_req`` whenever it holds more than
-four entries. A lower threshold only costs throughput.
+The queue holds 16 entries. ``rt_stall_req`` comes straight from a flop that
+is loaded with the queue's next occupancy, so it is 1 in exactly the cycles in
+which the queue holds 5 or more entries. The core answers it by the rule in
+*Towanda-TRENC Ports and Registers*, section Retire port. A group presented in
+cycle c therefore needs the queue at 4 or fewer entries in cycle c-2, and its
+entries are written at the end of cycle c+2.
+
+Take i as the last cycle in which the queue held at most 4 entries before it
+reaches its highest occupancy. A group written at the end of a cycle after i+4
+needed the queue at 4 or fewer in a cycle after i, so no such group exists.
+The writes at the ends of cycles i to i+4 add at most 5 x 2 = 10 entries. The
+entries that need no group are the following:
+
+* A sync marker at an idle boundary. It waits while ``rt_stall_req`` is 1 and
+  takes the write slot of its own empty group, so it is written by the end of
+  cycle i+1, in a slot that is already counted.
+* The DRAIN_LIT and END of a disable. They can arrive after cycle i+4, but
+  only once, because a second disable needs another debug write.
+
+The queue therefore holds at most 4 + 10 + 2 = 16 entries, its depth, even if
+nothing issues. A threshold of 6 would allow 17 entries, and a lower threshold
+only costs throughput.
 
 
 Segments
@@ -344,13 +362,36 @@ Sync markers
 
 A sync marker is requested at an anchor, after ``SYNC_PERIOD`` closed segments
 since the last marker, and as a restart. An anchor marker enters the queue with
-the anchor. Any other request waits for the next segment boundary, which is a
-cycle with exactly one close (placed after it) or a cycle in which the open
-segment is empty and nothing is appended. Its address is the current start
-address. The queue takes at most two writes a cycle, so a boundary marker waits
-when two segments close. The periodic counter counts closed segments written to
-the queue and is cleared at every marker. ``SYNC_PERIOD`` 0 disables periodic
-markers.
+the anchor, ahead of a segment that closes in the same group. Any other request
+waits for the next segment boundary that the path builder finds in stage 2,
+which is one of these:
+
+* A cycle with exactly one close. The marker is placed directly after the
+  closed segment, and its address is the ``rt_target`` of the lane that closed
+  it.
+* A cycle in which the open segment is empty, no outcome bit is appended and
+  ``rt_stall_req`` is 0. The marker's address is the current start address.
+  The marker waits while ``rt_stall_req`` is 1, because it needs no group and
+  would otherwise break the queue bound (see `Stall threshold`_).
+
+The queue takes at most two writes a cycle, so a marker that is due in a cycle
+with two closes waits for the next boundary. An open segment that never closes
+holds a waiting marker back, and so does a disabled trace.
+
+The periodic counter counts the closed segments written to the queue since the
+last marker and saturates at 65,535. A segment that closes in the anchor's own
+group counts towards the next marker. A periodic marker is due at a close
+boundary when that close brings the count to ``SYNC_PERIOD`` or beyond, and at
+an idle boundary when the count has already reached ``SYNC_PERIOD``. With one
+close a cycle, exactly ``SYNC_PERIOD`` segments therefore lie between two
+periodic markers. ``SYNC_PERIOD`` 0 disables periodic markers.
+
+The path builder makes the comparison one cycle ahead, for every count that the
+next cycle can start with, so that the due flags come from flops. The
+``SYNC_PERIOD`` value is registered once in the core domain before that
+comparison. A new value is therefore used from the cycle that begins at the
+second ``clk_core`` edge after the ``clk_dbg`` edge that updates the register,
+one cycle later than ``CTRL``.
 
 .. list-table::
    :header-rows: 1
@@ -367,13 +408,18 @@ markers.
      - ``SYNC_PERIOD`` closed segments
    * - 2
      - restart
-     - first marker after the buffer unit reopens
+     - first marker after the buffer unit reopens, so also the first after
+       power-on
    * - 3
      - error
      - anchor after a retire rule error
 
 A marker with more than one cause takes the first of restart, error, enable and
-periodic that applies.
+periodic that applies. An anchor marker gives error when a retire rule error
+is the latest of the events that left the path builder without a start address
+(a disable, a core reset or an error), and enable otherwise. A pending restart is kept across a disable and is
+carried by the next marker. A pending periodic request is dropped at a disable
+and at an anchor, since the anchor marker clears the counter.
 
 
 Dictionary
@@ -437,28 +483,48 @@ Protocol models
 ---------------
 
 The dictionary protocol is model-checked in Murphi (``make model``). The packet
-model holds an encoder table and a decoder table and checks that they agree
-after every packet. The pipeline model steps stages 4 to 7 cycle by cycle with
-the pending-insert bypass, the valid and pointer correction and the flush. Each
-counterexample becomes a testbench case. The models' sizes, what they leave out
-and their findings are entered here from their first run.
+model holds an encoder and a decoder, each with its table, joined by an ordered
+channel. The decoder accepts only the messages that its state expects, and the
+two tables must agree whenever the channel is empty. The pipeline model steps
+stages 4 to 7 cycle by cycle with the pending-insert bypass, the valid and
+pointer correction and the flush, and checks every decision against a
+sequential table. Both models check for deadlock as well.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 22 38 24
 
    * - model
      - size
      - left out
      - result
-   * - packet model
-     - to be entered
-     - to be entered
-     - not yet run
-   * - pipeline model
-     - to be entered
-     - to be entered
-     - not yet run
+   * - packets
+     - 1 set, 3 ways, 4 segment values, channel depth 3
+     - outcome bits and targets, timestamp, packet bits and beats, the
+       periodic counter (a sync may come at any boundary), packets cut by a
+       reset
+     - no error, 146,110 states, 0.2 s
+   * - dictionary pipeline
+     - 2 sets, 2 ways, 4 segment values
+     - the queue and its stall, record contents, timestamps, the set hash.
+       DRAIN_LIT and END act as idle cycles.
+     - no error, 12,822,228 states, 94 s
+
+A pipeline model with five segment values did not finish in five minutes. Each
+model was also run once with a deliberate fault, and each fault was found:
+
+* A buffer reset that does not start the discard lets an END reach the
+  decoder after the loss and ahead of any sync.
+* A data bypass of two decisions instead of three misses a segment that reads
+  the macro at the edge that writes it, so the segment would be inserted twice.
+* A valid and pointer correction of one decision instead of two lets two
+  misses in one set both choose way 0.
+
+Each fault breaks one of the rules above (the discard, the three-deep bypass
+and the two-deep correction), so the models can see each of them. The
+bit-level rules (padding, the END
+ahead of a sync and the sync pattern) are checked by the reference encoder and
+decoder instead.
 
 
 Recent-path buffer
@@ -490,9 +556,14 @@ reads one row of both banks and takes records r and r+1 when r is even and both
 are written, or record r alone otherwise.
 
 The queue issues only when the buffer grants a reservation. The core side
-counts the records issued but not written plus those written but not read,
-using the read pointer taken directly from the trace side, and grants while the
-count, including this cycle's issue, stays below 256.
+counts the records issued but not yet at stage 7 plus those written but not
+yet read, using the read pointer taken directly from the trace side. The grant
+(``issue_ok``) is a flop. It is 1 in a cycle when the count after the previous
+cycle, including that cycle's issue, is below 256, so at most 256 records are
+ever reserved. A place freed by a read is granted one cycle later than a
+combinational grant would allow, and a read pointer that lags makes the count
+too high, never too low. A discarded record releases its reservation at
+stage 7.
 
 
 Packet formats
@@ -540,8 +611,10 @@ empty, the packetizer sends an END packet ahead of it, and the END's padding
 fills the beat. If the partial beat holds 61 to 63 bits, the four code bits
 spill into the next beat, which is then padded to its end, so a SYNC costs at
 most 67 bits ahead of its 244. Zero padding therefore never follows any packet
-but END. Your decoder reads this END as an ordinary END. It cannot be told apart
-from a disable followed at once by an enable, and it needs no special handling,
+but END. The END code is written into the output FIFO together with the
+partial beat, in the same ``clk_trc`` cycle, so it costs no extra cycle. Your
+decoder reads this END as an ordinary END. It cannot be told apart from a
+disable followed at once by an enable, and it needs no special handling,
 because the SYNC that follows flushes the table and sets the start address.
 
 The longest packet is a LITERAL of 48 outcome bits with a 6-byte target, 121
@@ -617,7 +690,8 @@ Trace enable and disable
 ========================
 
 The core domain reads ``CTRL.enable`` directly. A write takes effect at the
-first ``clk_core`` edge after the ``clk_dbg`` edge that updates the register.
+first ``clk_core`` edge after the ``clk_dbg`` edge that updates the register,
+and ``STATUS`` bit 1 follows it at that edge.
 
 When enable rises, the path builder starts with an empty open segment in the
 anchor state. When enable falls, by a write or by a debug reset, the block
@@ -660,13 +734,19 @@ Timestamp
 =========
 
 ``ts_gray`` is captured by 64 flops on ``clk_ts`` at the east edge, passed
-through a 64-bit ``trenc_sync`` into ``clk_core`` and converted to binary there.
-Because the code is Gray and changes one bit per ``clk_ts`` cycle, the
-synchronized word is always one of two adjacent counts. The crossing is bounded
-by ``set_max_delay -ignore_clock_latency`` rather than cut. A SYNC record holds
-the binary value at its decision, which lags the SoC counter by at most one
-``clk_ts`` period plus the synchronizer and conversion cycles. The lag is not
-compensated.
+through a 64-bit ``trenc_sync`` into ``clk_core`` and converted to binary there
+in two register stages. Because the code is Gray and changes one bit per
+``clk_ts`` cycle, the synchronized word is always one of two adjacent counts.
+The crossing is bounded by ``set_max_delay -ignore_clock_latency`` rather than
+cut.
+
+The dictionary samples the binary value in stage 6, in the cycle of the SYNC
+marker's decision, and the SYNC record carries it. The value lags the SoC
+counter by at most one ``clk_ts`` period plus five ``clk_core`` cycles (two
+synchronizer stages, one more when the first stage resolves late, and two
+conversion stages). The lag is not compensated. The binary register is cleared
+by the core reset and holds a valid count again from the second cycle after
+it, long before any marker can reach stage 6.
 
 
 Debug link
@@ -683,11 +763,12 @@ Registers.
 Floorplan
 =========
 
-The data flows from north to south through three bands. The core is about 168
-by 112 um, with its long edge north, facing the core. The retire port,
-``clk_core``, ``div_phase`` and ``rst_core_n`` are placed on the north edge, the trace bus, debug link and the
-trace and debug resets on the south edge, the timestamp on the east edge, and
-the scan ports on the west edge.
+The data flows from north to south through three bands. The core is 160.92
+by 107.19 um (1.50:1), with its long edge north, facing the core. The retire
+port, ``clk_core``, ``div_phase`` and ``rst_core_n`` are placed on the north
+edge, and the trace bus and debug link on the south edge, either side of the
+buffer macros. The timestamp enters on the east edge and the scan ports on the
+west edge, both in the south band.
 
 .. list-table::
    :header-rows: 1
@@ -697,35 +778,38 @@ the scan ports on the west edge.
      - height
      - contents
    * - north
-     - about 30 um
+     - about 29 um
      - retire registers under their pins, path builder, segment queue, and
        the valid bits and pointers directly above the central column
    * - middle
-     - about 36 um
+     - 33.6 um
      - the eight dictionary macros in one row and the central column
    * - south
-     - about 46 um
+     - about 45 um
      - four buffer macros, packetizer and output FIFO by the trace pins, debug
        link by its pins, timestamp capture at the east edge
 
-The dictionary macros form four face-to-face pairs. In each pair one macro is
-mirrored and one is not, so their pins face a shared channel of at least
-15 um. Each channel holds its two ways' read-data registers, key copy and
-comparators, so only one match bit per way travels to the central column.
-Ways 0 to 3 form the west half and ways 4 to 7 the east half, and the outer
-macros are flush with the west and east core edges. Neighbouring pairs stand
-back to back, with no channel between them. The central column (about
-41 um) holds the pending inserts and the hit decision. The row is
-8 x 8.36 + 4 x 15 + 41 = 168 um wide. Signals cross the macros on M5 to M7.
+The north band takes 27% of the core height, and the dictionary row sits
+directly below it. The dictionary macros form four face-to-face pairs. In each
+pair one macro is mirrored and one is not, so their pins face a shared channel
+of 15.12 um. Each channel holds its two ways' read-data registers, key copy and
+comparators, so only one match bit per way travels to the central column. Ways
+0 to 3 form the west half and ways 4 to 7 the east half, and the outer macros
+are flush with the west and east core edges. Neighbouring pairs stand back to
+back, with no channel between them. The central column takes the rest of the
+row, 160.92 - 8 x 8.36 - 4 x 15.12 = 33.56 um, and holds the pending inserts
+and the hit decision. Signals cross the macros on M5 to M7.
 
-The four buffer macros form two face-to-face pairs in the south band in the
-same way. Macros are never rotated by 90 degrees, because their pins are on M4
-on one vertical edge. The row halo beside a macro is set explicitly, since the
-platform default of 2 um would leave only 11 um of rows in a 15 um channel. No
-channel narrower than 14 um is left beside a macro, because such rows get no
-taps. The placement script finds macros and ports by query and derives their
-positions from the core size, and every placement reports the utilization of
-the central column and of each channel as well as of the core.
+The four buffer macros form two face-to-face pairs of the same kind, centred on
+the south edge under the central column. Macros are never rotated by 90
+degrees, because their pins are on M4 on one vertical edge. The row halo beside
+a macro is set explicitly to 1.08 um, since the platform default of 2 um would
+leave only 11 um of rows in a 15 um channel. A 15.12 um channel keeps 12.96 um
+of rows. No channel narrower than 14 um is left beside a macro, because such
+rows get no taps. The placement script finds macros and ports by query and
+derives their positions from the core size, and every placement reports the
+utilization of the central column and of each channel as well as of the core
+(see `Area and outline`_).
 
 The two divider clock gates sit near the root of the tree at the center of the
 core. The SRAM clock pins hang on the register tree, and clock nets use M5 and
@@ -737,91 +821,190 @@ Signals route on M7 and below.
 Sizes and margins
 =================
 
-You should treat the figures in this section as estimates. The columns headed
-"first synthesis" and "measured" are filled in from the first synthesis with
-scan, from the first run through clock tree and hold repair, and from
-sign-off, and the outline is then derived again from them.
+The measured figures in this section come from run place-02 (commit c7d8811),
+which took the RTL with an output FIFO of 16 entries through synthesis, the
+scan flop swap, floorplan, macro placement, power grid and global placement.
+Hold repair, the clock tree, routing and sign-off have not been run, so every
+figure that depends on them is still the plan's estimate.
 
 Cells by unit
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 46 18 36
 
    * - unit
      - estimate (cells)
-     - first synthesis
+     - place-02 (cells)
    * - retire registers and path builder
      - 6,000
-     - to be measured
+     - 3,351
    * - segment queue
      - 6,000
-     - to be measured
+     - 13,062
    * - dictionary
      - 9,000
-     - to be measured
+     - 9,381
    * - buffer control
      - 2,500
-     - to be measured
-   * - packetizer and output FIFO (24 entries)
-     - 10,000
-     - to be measured
+     - 488
+   * - packetizer and output FIFO
+     - 10,000 (24 entries)
+     - 10,903 (16 entries)
    * - timestamp
      - 800
-     - to be measured
+     - 492, plus 256 in its synchronizer
    * - debug link and configuration
      - 2,000
-     - to be measured
+     - 233
    * - clocks and resets
      - 200
-     - to be measured
+     - about 30
    * - hold buffers (SRAM pins, scan paths)
      - 7,300
-     - to be measured after hold repair
+     - not yet run
    * - setup, slew and port buffers, clock tree
      - 4,000
-     - to be measured after hold repair
+     - not yet run
    * - total
      - 47,800
-     - to be measured
+     - 42,330 after flat synthesis, 44,424 after global placement
 
-The hold buffers are estimated as 12 macros x 80 inputs x 5 buffers for the
-SRAM pins, which need about 50 ps of hold at every corner, plus the scan paths.
+The unit figures come from a synthesis that keeps the hierarchy
+(``make cells``), and they add up to about 38,200. The flow synthesizes the block flat,
+which gives 42,330 cells. The hold buffers are estimated as 12 macros x 80
+inputs x 5 buffers for the SRAM pins, which need about 50 ps of hold at every
+corner, plus the scan paths. The segment queue is more than twice its estimate.
+Its 16 entries of 126 bits are flops, and each is loaded from its neighbour or
+from either write port.
 
 Area and outline
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 22 32
 
    * - item
      - estimate
-     - first synthesis
-   * - scan flops, 9,000 x 0.36 um2
-     - 3,240 um2
-     - to be measured
-   * - other cells, 39,000 x 0.085 um2
-     - 3,315 um2
-     - to be measured
+     - place-02
+   * - cells and macros
+     - 9,926 um2, with scan flops
+     - 8,745 um2 after synthesis, before the scan flop swap
    * - macros, 12 x 8.36 x 33.6 um
      - 3,371 um2
-     - fixed
-   * - cells and macros
-     - 9,926 um2
-     - to be measured
-   * - core at 54% utilization, 1.5:1
+     - 3,371 um2
+   * - core
      - 168 x 112 um
-     - to be derived
+     - 160.92 x 107.19 um (1.50:1), 17,249 um2
+   * - core utilization
+     - 54%
+     - 54.2% (45.8% of the rows)
    * - output FIFO depth (16 to 28 accepted)
      - 24 entries
-     - to be set
+     - 16 entries
 
-At 54% the cells and macros need 18,380 um2, which is 166 by 111 um at 1.5:1.
-The dictionary row needs 168 um, so the core is 168 by 112 um. The output FIFO
-depth moves the size most, because each entry is 64 flops with its own clock
-gate, about 129 cells.
+The flow derives the outline from the synthesized netlist. It scales the 54%
+utilization target by the area that the scan flop swap adds, and keeps the
+aspect ratio at 1.5:1, which gives 160.92 by 107.19 um. The dictionary row
+then sets the width of the central column (see `Floorplan`_).
+
+Utilization after global placement, by region of the dictionary row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - region
+     - width (um)
+     - area (um2)
+     - utilization
+     - of rows
+   * - core
+     - 160.92
+     - 17,249.0
+     - 54.2%
+     - 45.8%
+   * - channel of ways 0 and 1
+     - 15.12
+     - 508.0
+     - 28.7%
+     - 33.6%
+   * - channel of ways 2 and 3
+     - 15.12
+     - 508.0
+     - 47.8%
+     - 56.0%
+   * - central column
+     - 33.56
+     - 1,127.6
+     - 50.5%
+     - 54.2%
+   * - channel of ways 4 and 5
+     - 15.12
+     - 508.0
+     - 49.3%
+     - 57.7%
+   * - channel of ways 6 and 7
+     - 15.12
+     - 508.0
+     - 48.5%
+     - 56.9%
+
+The first synthesis, at 24 FIFO entries, gave 43,899 cells and global
+placement 45,616. With the 7,300 hold buffers and the 4,000 setup, slew, port
+and clock buffers of the plan added to the logic, the block was heading for
+about 55,000 cells against 48,000. One FIFO entry costs about 145 cells, so the
+depth was set to 16, the smallest value accepted, which comes nearest 48,000.
+The block still stays above 48,000 at this depth, because the segment queue is
+13,062 cells against the 6,000 estimated.
+
+Placed timing
+-------------
+
+Worst slack after global placement at SS (0.63 V, 100 C) with 5% OCV derates,
+3% setup uncertainty and ideal clocks. The SRAMs have a typical-only timing
+view, derated by 10%, so every figure below is an estimate. Every group has a
+total negative slack of 0 and no failing endpoint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - mode
+     - group
+     - worst setup slack (ps)
+   * - ``func``
+     - ``clk_core``
+     - +104.9
+   * - ``func``
+     - ``clk_trc``
+     - +366.3
+   * - ``func``
+     - ``clk_dbg``
+     - +556.4
+   * - ``func``
+     - ``clk_ts``
+     - +4,644.8
+   * - ``func``
+     - timestamp crossing (maximum delay)
+     - +946.1
+   * - ``shift``
+     - ``clk_scan``
+     - +2,134.6
+   * - ``shift``
+     - ``clk_scan`` through the ``clk_trc`` gate
+     - +1,867.4
+   * - ``shift``
+     - ``clk_scan`` through the ``clk_dbg`` gate
+     - +1,949.0
+
+The worst ``clk_core`` path runs from the stage-1 retire registers through the
+lane decode, branch count and choice of closing lanes of stage 2 to the target
+multiplexer, 21 cell levels, 7 of them placement buffers on the 96-bit select
+fan-out. The next is the compare of the channel of ways 0 and 1 into the
+stage-6 record register. Hold has not been checked.
 
 Stage 1 budget
 --------------
@@ -856,7 +1039,7 @@ Stage 1 budget
      - estimate
    * - left for logic
      - about 135
-     - to be measured at sign-off
+     - sign-off not yet run
 
 The same budget of 722 ps applies to ``rt_stall_req``, which is why it leaves
 straight from a flop.
@@ -873,23 +1056,25 @@ Clock tree and power
      - measured
    * - insertion delay, ``clk_core``
      - 350 ps at most
-     - to be measured
+     - not yet run
    * - insertion delay, ``clk_trc`` and ``clk_dbg``
      - 420 ps at most
-     - to be measured
+     - not yet run
    * - skew within each domain
      - 80 ps at most
-     - to be measured
+     - not yet run
    * - skew between ``clk_core`` and each divided clock at exchanging flops
      - 80 ps at most
-     - to be measured
+     - not yet run
    * - SLVT share of cells
      - 25% at most
-     - to be measured
+     - 6.0% after global placement (place-02)
    * - static IR drop per rail, with 3 mW per SRAM macro
      - 3% (18.9 mV)
-     - to be measured
+     - not yet run
 
-Timing holds at SS, 0.63 V, 100 C with 5% OCV derates (10% on the SRAMs, whose
-model is typical only), and hold also closes at FF. Figures that rest on the
-abstract or typical-only SRAM model are estimates.
+Synthesis maps to LVT cells alone, and the SLVT cells are swapped in by the
+repair during placement, so the share can still grow in the clock tree and
+routing stages. Timing must hold at SS, 0.63 V, 100 C with 5% OCV derates (10%
+on the SRAMs, whose model is typical only), and hold must also close at FF.
+Figures that rest on the abstract or typical-only SRAM model are estimates.

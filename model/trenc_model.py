@@ -140,7 +140,10 @@ class PathBuilder:
             self.anchor_reason = REASON_ERROR
             return []
 
-        request = self.anchored and self.sync_period != 0 and self.counter >= self.sync_period
+        # A periodic sync falls due once SYNC_PERIOD segments have closed since the last sync:
+        # after the close that reaches the count, or at an idle boundary once it is reached
+        counter_start = self.counter
+        request = self.anchored and self.sync_period != 0 and counter_start + 1 >= self.sync_period
         was_empty = self.anchored and not self.bits
         output = []
         closes = []
@@ -181,7 +184,7 @@ class PathBuilder:
                 sync["address"] = output[closes[0] - 1]["target"]
                 output.insert(closes[0], sync)
                 self.counter = 0
-            elif not closes and was_empty and not appended:
+            elif not closes and was_empty and not appended and counter_start >= self.sync_period:
                 output.append(sync)
                 self.counter = 0
         return output
@@ -705,8 +708,8 @@ def self_test(seed, streams, cycles, inject_fault):
     rng = random.Random(seed)
     failures = []
 
-    # field helpers
-    print("self-test: field helpers")
+    # field functions
+    print("self-test: field functions")
     for _ in range(200):
         bits = tuple(rng.getrandbits(1) for _ in range(rng.randint(1, 48)))
         entry = make_entry(bits, rng.getrandbits(10))

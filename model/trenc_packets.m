@@ -35,7 +35,7 @@ var
   channel: array [slot_t] of message_t;
   fill: fill_t;
 
--- Table helpers
+-- Table procedures
 
 procedure flush(var table: table_t);
 begin
@@ -77,7 +77,7 @@ begin
   end;
 end;
 
--- Channel helpers
+-- Channel procedures
 
 function room(needed: fill_t): boolean;
 begin

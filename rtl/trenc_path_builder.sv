@@ -519,12 +519,27 @@ module trenc_path_builder (
   end
 
   // Keep the sticky error
+  // The clear arrives as a level held for one clk_dbg cycle, four core cycles. Only its first
+  // core cycle clears, so an error in the other three stays set.
+  logic error_clear_seen_q;
+  logic error_clear;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      error_clear_seen_q <= 1'b0;
+    end else begin
+      error_clear_seen_q <= status_error_clear;
+    end
+  end
+
+  assign error_clear = status_error_clear & ~error_clear_seen_q;
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       error_q <= 1'b0;
     end else if (error_event) begin
       error_q <= 1'b1;
-    end else if (status_error_clear) begin
+    end else if (error_clear) begin
       error_q <= 1'b0;
     end
   end
