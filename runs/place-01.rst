@@ -18,6 +18,6 @@ and added SI setup checks that ``scan_en = 0`` does not switch off, because ASAP
 arcs on SI are unconditional.
 
 Fix: the swap script ties SI to the flop's own QN until the chains are stitched, and D only where
-QN drives nothing. The same run also set the output FIFO depth (see :doc:`place-02`).
+QN drives nothing. The same run also set the output FIFO depth (see place-02).
 
 Not checked in this run: hold, clock tree, routing.

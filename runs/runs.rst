@@ -19,7 +19,7 @@ exist. Area is the standard-cell and macro area over the core.
      - DRC
      - cells
      - utilization
-   * - :doc:`place-01`
+   * - place-01
      - af57fe0 (FIFO 24)
      - global placement
      - -250.5
@@ -29,7 +29,7 @@ exist. Area is the standard-cell and macro area over the core.
      - not run
      - 45,616
      - 54.1%
-   * - :doc:`place-02`
+   * - place-02
      - c7d8811 (FIFO 16)
      - global placement
      - +104.9
@@ -40,4 +40,4 @@ exist. Area is the standard-cell and macro area over the core.
      - 44,424
      - 54.2%
 
-Slack of every clock in both modes for the latest run is in :doc:`place-02`.
+Slack of every clock in both modes for the latest run is in place-02.
