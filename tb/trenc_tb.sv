@@ -1,0 +1,1905 @@
+// Towanda-TRENC top-level testbench
+
+`timescale 1ns / 1ps
+
+`include "trenc_decoder.sv"
+
+module trenc_tb;
+
+  // Group as presented on the retire port
+  typedef struct packed {
+    logic [3:0] valid;
+    logic [7:0] kind;
+    logic [3:0] taken;
+    logic [191:0] target;
+  } group_t;
+
+  // Core traffic modes
+  typedef enum int {
+    CORE_IDLE,
+    CORE_FREE,
+    CORE_QUEUE,
+    CORE_LOOP,
+    CORE_LOOP5,
+    CORE_RANDOM,
+    CORE_LITERAL,
+    CORE_LONG,
+    CORE_COUNTS,
+    CORE_CASE3,
+    CORE_DICT,
+    CORE_LOOP48,
+    CORE_FILE
+  } core_mode_t;
+
+  // Funnel ready patterns
+  typedef enum int {
+    READY_ALWAYS,
+    READY_NEVER,
+    READY_RANDOM,
+    READY_MANUAL,
+    READY_FREE
+  } ready_mode_t;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CTRL = 8'h01;
+  localparam logic [7:0] REG_SYNC_PERIOD = 8'h02;
+  localparam logic [7:0] REG_STATUS = 8'h03;
+  localparam logic [31:0] ID_VALUE = 32'h54524E43;
+
+  // Ports
+  logic clk_core = 1'b0;
+  logic div_phase = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_trc_n = 1'b0;
+  logic rst_dbg_n = 1'b0;
+  logic [3:0] rt_valid = '0;
+  logic [7:0] rt_type = '0;
+  logic [3:0] rt_taken = '0;
+  logic [191:0] rt_target = '0;
+  logic rt_stall_req;
+  logic trc_valid;
+  logic [63:0] trc_data;
+  logic trc_ready = 1'b0;
+  logic dbg_in_valid = 1'b0;
+  logic [31:0] dbg_in_data = '0;
+  logic dbg_in_ready;
+  logic dbg_out_valid;
+  logic [31:0] dbg_out_data;
+  logic dbg_out_ready = 1'b0;
+  logic clk_ts = 1'b0;
+  logic [63:0] ts_gray = '0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  trenc dut (
+    .clk_core(clk_core),
+    .div_phase(div_phase),
+    .rst_core_n(rst_core_n),
+    .rst_trc_n(rst_trc_n),
+    .rst_dbg_n(rst_dbg_n),
+    .rt_valid(rt_valid),
+    .rt_type(rt_type),
+    .rt_taken(rt_taken),
+    .rt_target(rt_target),
+    .rt_stall_req(rt_stall_req),
+    .trc_valid(trc_valid),
+    .trc_data(trc_data),
+    .trc_ready(trc_ready),
+    .dbg_in_valid(dbg_in_valid),
+    .dbg_in_data(dbg_in_data),
+    .dbg_in_ready(dbg_in_ready),
+    .dbg_out_valid(dbg_out_valid),
+    .dbg_out_data(dbg_out_data),
+    .dbg_out_ready(dbg_out_ready),
+    .clk_ts(clk_ts),
+    .ts_gray(ts_gray),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+  string test_name = "random";
+  real period_ns = 1.111;
+  real drive_ns = 0.1;
+  int failures = 0;
+  longint core_cycle = 0;
+  logic [1:0] bench_phase = 2'd0;
+  logic div_registered = 1'b0;
+  bit trace_edge = 0;
+  bit debug_edge = 0;
+  logic clk_funnel = 1'b0;
+  logic clk_host = 1'b0;
+  int div_offset = 3;
+  bit recording = 0;
+  bit phase_check_on = 0;
+  bit stall_rule_on = 0;
+  bit error_groups_allowed = 0;
+  int enable_state = 0;
+  logic [3:0] core_pin_history = '0;
+  logic [3:0] trace_pin_history = '0;
+  logic [3:0] debug_pin_history = '0;
+  logic stall_last = 1'b0;
+  logic stall_before = 1'b0;
+  core_mode_t core_mode = CORE_IDLE;
+  ready_mode_t ready_mode = READY_ALWAYS;
+  int ready_percent = 50;
+  group_t group_queue[$];
+  group_t file_groups[$];
+  int file_index = 0;
+  int loop_step = 0;
+  int counts_lane = 0;
+  int counts_groups_left = 0;
+  int long_groups = 0;
+  logic [47:0] pool[8];
+  logic [47:0] last_target = '0;
+  bit time_hold = 0;
+  logic [63:0] time_count = '0;
+
+  // Monitor results
+  longint trace_edges = 0;
+  longint bubble_edges[$];
+  longint debug_edges = 0;
+  longint beats_taken = 0;
+  longint accepted_lanes = 0;
+  longint presented_groups = 0;
+  longint stall_cycles = 0;
+  bit offer_pending = 0;
+  logic [63:0] offer_data = '0;
+  bit host_in_taken = 0;
+  bit host_out_taken = 0;
+  bit host_in_ready_seen = 0;
+  bit host_out_valid_seen = 0;
+  logic [31:0] host_out_word = '0;
+  bit response_pending = 0;
+  logic [31:0] response_word = '0;
+  bit response_taken_last = 0;
+  logic sample_trc_valid = 1'b0;
+  logic [63:0] sample_trc_data = '0;
+  logic sample_dbg_in_ready = 1'b0;
+  logic sample_dbg_out_valid = 1'b0;
+  logic [31:0] sample_dbg_out_data = '0;
+  bit last_edge_trace = 0;
+  bit last_edge_debug = 0;
+  bit host_out_random = 0;
+
+  beat_store store;
+  trace_decoder decoder;
+  branch_checker stream_check;
+
+  // Report a failure
+  function automatic void bench_fail(string message);
+    failures++;
+    if (failures <= 40) $display("BENCH FAIL: cycle %0d: %s", core_cycle, message);
+  endfunction
+
+  function automatic void progress(string message);
+    $display("[%0t] %s: %s", $time, test_name, message);
+  endfunction
+
+  // Clocks
+  initial begin
+    int period_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (period_ns <= 0.1) period_ns = 1.111;
+    period_ps = int'(period_ns * 1000.0);
+    drive_ns = period_ns / 10.0;
+    forever begin
+      #(real'(period_ps - period_ps / 2) / 1000.0);
+      clk_core = 1'b1;
+      #(real'(period_ps / 2) / 1000.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      clk_ts = 1'b1;
+      #1.0;
+      if (!time_hold) begin
+        time_count = time_count + 64'd1;
+        ts_gray = time_count ^ (time_count >> 1);
+      end
+      #4.0;
+      clk_ts = 1'b0;
+      #5.0;
+    end
+  end
+
+  // Drive div_phase one cycle in four
+  always @(posedge clk_core) begin
+    #(drive_ns);
+    div_phase = (core_cycle % 4) == div_offset;
+  end
+
+  // Edge monitor: derived clocks, port sampling and the core model
+  group_t core_group = '0;
+  always @(posedge clk_core) begin
+    core_cycle++;
+    trace_edge = bench_phase[0];
+    debug_edge = bench_phase == 2'd3;
+    bench_phase = div_registered ? 2'd1 : bench_phase + 2'd1;
+    div_registered = div_phase;
+    last_edge_trace = trace_edge;
+    last_edge_debug = debug_edge;
+    if (trace_edge) clk_funnel = 1'b1;
+    if (debug_edge) clk_host = 1'b1;
+    sample_core();
+    if (trace_edge) sample_trace();
+    if (debug_edge) sample_debug();
+
+    // Choose the next group at the edge and drive it after the hold time, so
+    // that the test tasks, which resume after the hold time, never add to the
+    // queue in the time step in which it is read
+    core_group = core_next();
+    #(drive_ns);
+    rt_valid = core_group.valid;
+    rt_type = core_group.kind;
+    rt_taken = core_group.taken;
+    rt_target = core_group.target;
+  end
+
+  always @(negedge clk_core) begin
+    clk_funnel = 1'b0;
+    clk_host = 1'b0;
+    check_phase();
+  end
+
+  // Outputs may change only at the edges of their own clock
+  function automatic void check_phase();
+    if (phase_check_on) begin
+      if ((trc_valid != sample_trc_valid || trc_data != sample_trc_data) && !last_edge_trace) begin
+        bench_fail("trace bus changed at a core edge that is not a trace edge");
+      end
+      if ((dbg_in_ready != sample_dbg_in_ready || dbg_out_valid != sample_dbg_out_valid
+           || dbg_out_data != sample_dbg_out_data) && !last_edge_debug) begin
+        bench_fail("debug link outputs changed at a core edge that is not a debug edge");
+      end
+    end
+    sample_trc_valid = trc_valid;
+    sample_trc_data = trc_data;
+    sample_dbg_in_ready = dbg_in_ready;
+    sample_dbg_out_valid = dbg_out_valid;
+    sample_dbg_out_data = dbg_out_data;
+  endfunction
+
+  // Log the group registered at this core edge
+  function automatic void sample_core();
+    bit sure_out;
+    bit sure_in;
+    logic [1:0] status;
+    int closers;
+    lane_t lane;
+    loss_t loss;
+    int open_lanes;
+    int walk;
+    sure_out = core_pin_history[1] && core_pin_history[2];
+    sure_in = !core_pin_history[1] && !core_pin_history[2];
+    if (sure_in && !core_pin_history[3] && rt_stall_req === 1'b1 && recording) begin
+      bench_fail("rt_stall_req is 1 while the core domain is in reset");
+    end
+    if (recording && rt_valid != 0) begin
+      presented_groups++;
+      if (stall_rule_on && stall_before) begin
+        bench_fail("core model broke the stall response rule");
+      end
+      if (enable_state == 0 || sure_in) status = LANE_DROPPED;
+      else if (enable_state == 1 && sure_out) status = LANE_ACCEPTED;
+      else status = LANE_MAYBE;
+      closers = 0;
+      for (int lane_index = 0; lane_index < 4; lane_index++) begin
+        if (rt_valid[lane_index] && rt_type[2 * lane_index + 1]) closers++;
+      end
+      if (closers > 1) begin
+        if (!error_groups_allowed) begin
+          bench_fail("core model broke the retire rule (more than one indirect or exception lane)");
+        end
+        else if (status == LANE_ACCEPTED) begin
+          // Discard the open segment with the group
+          open_lanes = 0;
+          walk = stream_check.lanes.size() - 1;
+          while (walk >= 0 && stream_check.lanes[walk].status == LANE_ACCEPTED && stream_check.lanes[walk].kind < 2) begin
+            open_lanes++;
+            walk--;
+          end
+          if (walk < 0 || stream_check.lanes[walk].status != LANE_ACCEPTED) open_lanes = open_lanes > 0 ? (open_lanes - 1) % 48 : 0;
+          else open_lanes = open_lanes % 48;
+          loss.kind = LOSS_ERROR;
+          loss.cycle = core_cycle;
+          loss.end_cycle = core_cycle;
+          loss.beat_mark = beats_taken;
+          loss.skip_from = stream_check.lanes.size() - open_lanes;
+          loss.consumed = 0;
+          stream_check.losses.push_back(loss);
+        end
+        status = LANE_DROPPED;
+      end
+      for (int lane_index = 0; lane_index < 4; lane_index++) begin
+        if (rt_valid[lane_index]) begin
+          lane.status = status;
+          lane.kind = rt_type[2 * lane_index +: 2];
+          lane.taken = rt_taken[lane_index];
+          lane.target = rt_target[48 * lane_index +: 48];
+          lane.cycle = core_cycle;
+          stream_check.lanes.push_back(lane);
+          if (status == LANE_ACCEPTED) accepted_lanes++;
+        end
+      end
+    end
+    if (rt_stall_req === 1'b1) stall_cycles++;
+    stall_before = stall_last;
+    stall_last = rt_stall_req;
+    core_pin_history = {core_pin_history[2:0], rst_core_n};
+  endfunction
+
+  // Sample the trace bus at a funnel edge
+  function automatic void sample_trace();
+    bit sure_in;
+    bit reset_near;
+    trace_edges++;
+    sure_in = !trace_pin_history[1] && !trace_pin_history[2];
+    reset_near = !trace_pin_history[0] || !trace_pin_history[1] || !trace_pin_history[2] || !rst_trc_n;
+    if (recording && sure_in && trc_valid) begin
+      bench_fail("trc_valid is 1 while the trace domain is in reset");
+    end
+    if (recording && offer_pending && !reset_near) begin
+      if (!trc_valid || trc_data != offer_data) begin
+        bench_fail($sformatf("offered beat %h withdrawn or changed before it was taken (now valid %0d data %h)",
+                             offer_data, trc_valid, trc_data));
+      end
+    end
+    if (recording && trc_ready && !trc_valid) bubble_edges.push_back(core_cycle);
+    offer_pending = trc_valid && !trc_ready;
+    offer_data = trc_data;
+    if (recording && trc_valid && trc_ready) begin
+      store.data.push_back(trc_data);
+      store.cycle.push_back(core_cycle);
+      store.time_count.push_back(time_count);
+      beats_taken++;
+      decoder.step(0);
+    end
+    trace_pin_history = {trace_pin_history[2:0], rst_trc_n};
+  endfunction
+
+  // Sample the debug link at a host edge
+  function automatic void sample_debug();
+    bit sure_in;
+    bit reset_near;
+    debug_edges++;
+    sure_in = !debug_pin_history[1] && !debug_pin_history[2];
+    reset_near = !debug_pin_history[0] || !debug_pin_history[1] || !debug_pin_history[2] || !rst_dbg_n;
+    if (recording && sure_in && (dbg_in_ready || dbg_out_valid)) begin
+      bench_fail("debug link handshake output is 1 while the debug domain is in reset");
+    end
+    if (recording && response_pending && !reset_near) begin
+      if (!dbg_out_valid || dbg_out_data != response_word) begin
+        bench_fail("debug response withdrawn or changed before it was taken");
+      end
+    end
+    if (recording && response_taken_last && !reset_near && !dbg_in_ready) begin
+      bench_fail("dbg_in_ready is 0 after the response was taken");
+    end
+    host_in_taken = dbg_in_valid && dbg_in_ready;
+    host_out_taken = dbg_out_valid && dbg_out_ready;
+    host_in_ready_seen = dbg_in_ready;
+    host_out_valid_seen = dbg_out_valid;
+    host_out_word = dbg_out_data;
+    response_pending = dbg_out_valid && !dbg_out_ready;
+    response_word = dbg_out_data;
+    response_taken_last = host_out_taken;
+    debug_pin_history = {debug_pin_history[2:0], rst_dbg_n};
+  endfunction
+
+  // Funnel ready
+  always @(posedge clk_funnel) begin
+    #(drive_ns);
+    case (ready_mode)
+      READY_ALWAYS: trc_ready = 1'b1;
+      READY_NEVER: trc_ready = 1'b0;
+      READY_RANDOM: trc_ready = $urandom_range(99) < ready_percent;
+      READY_FREE: trc_ready = $urandom_range(1);
+      default: ;
+    endcase
+  end
+
+  // Host ready and random activity
+  always @(posedge clk_host) begin
+    #(drive_ns);
+    if (core_mode == CORE_FREE) begin
+      dbg_in_valid = $urandom_range(1);
+      dbg_in_data = $urandom;
+      dbg_out_ready = $urandom_range(1);
+    end
+    else if (host_out_random) begin
+      dbg_out_ready = $urandom_range(1);
+    end
+  end
+
+  // Core model: obeys the stall response rule
+  function automatic group_t core_next();
+    group_t group;
+    if (core_mode == CORE_FREE) begin
+      group.valid = 4'($urandom);
+      group.kind = 8'($urandom);
+      group.taken = 4'($urandom);
+      group.target = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    end
+    else if (!stall_before) begin
+      group = next_group();
+    end
+    else begin
+      group = idle_group();
+    end
+    if (!stall_rule_on && core_mode != CORE_FREE) group = idle_group();
+    return group;
+  endfunction
+
+  function automatic logic [47:0] random_address();
+    return {$urandom, $urandom} & 48'hFFFF_FFFF_FFFC;
+  endfunction
+
+  function automatic group_t idle_group();
+    group_t group;
+    group.valid = '0;
+    group.kind = 8'($urandom);
+    group.taken = 4'($urandom);
+    group.target = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    return group;
+  endfunction
+
+  function automatic void set_lane(inout group_t group, input int lane, input logic [1:0] kind, input logic taken,
+                                   input logic [47:0] target);
+    group.valid[lane] = 1'b1;
+    group.kind[2 * lane +: 2] = kind;
+    group.taken[lane] = taken;
+    group.target[48 * lane +: 48] = target;
+  endfunction
+
+  // Next target for random traffic: pool, near the last one, or new
+  function automatic logic [47:0] next_target();
+    int choice;
+    choice = $urandom_range(9);
+    if (choice < 4) last_target = pool[$urandom_range(7)];
+    else if (choice < 7) last_target = {last_target[47:16], 16'($urandom)} & 48'hFFFF_FFFF_FFFC;
+    else last_target = random_address();
+    return last_target;
+  endfunction
+
+  function automatic group_t random_group();
+    group_t group;
+    int closers;
+    int choice;
+    group = idle_group();
+    closers = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if ($urandom_range(9) < 8) begin
+        choice = $urandom_range(99);
+        if (choice < 12 && closers == 0) begin
+          set_lane(group, lane, 2'd2, 1'b1, next_target());
+          closers++;
+        end
+        else if (choice < 15 && closers == 0) begin
+          set_lane(group, lane, 2'd3, 1'b1, next_target());
+          closers++;
+        end
+        else if (choice < 25) begin
+          set_lane(group, lane, 2'd1, 1'b1, next_target());
+        end
+        else begin
+          set_lane(group, lane, 2'd0, 1'($urandom), next_target());
+        end
+      end
+    end
+    return group;
+  endfunction
+
+  // Loop of three conditional branches and a return
+  function automatic group_t loop_group();
+    group_t group;
+    group = idle_group();
+    set_lane(group, 0, 2'd0, 1'b1, 48'h0000_1000_0040);
+    set_lane(group, 1, 2'd0, 1'b0, 48'h0000_1000_004C);
+    set_lane(group, 2, 2'd0, 1'b1, 48'h0000_1000_0100);
+    set_lane(group, 3, 2'd2, 1'b1, 48'h0000_1000_0000);
+    return group;
+  endfunction
+
+  // Loop of five conditional branches, only the back edge taken
+  function automatic logic [47:0] loop5_target(int step, output logic taken);
+    taken = step % 5 == 4;
+    return taken ? 48'h0000_2000_0000 : 48'h0000_2000_0000 + 48'(16 * (step % 5 + 1));
+  endfunction
+
+  function automatic group_t loop5_group();
+    group_t group;
+    logic taken;
+    logic [47:0] target;
+    group = idle_group();
+    for (int lane = 0; lane < 4; lane++) begin
+      target = loop5_target(loop_step, taken);
+      set_lane(group, lane, 2'd0, taken, target);
+      loop_step = (loop_step + 1) % 5;
+    end
+    return group;
+  endfunction
+
+  // Random literal: four random outcomes closed by an indirect branch
+  function automatic group_t literal_group();
+    group_t group;
+    group = idle_group();
+    for (int lane = 0; lane < 3; lane++) set_lane(group, lane, 2'd0, 1'($urandom), random_address());
+    set_lane(group, 3, 2'd2, 1'b1, random_address());
+    return group;
+  endfunction
+
+  // Long literal: 47 conditional branches and an indirect branch
+  function automatic group_t long_group();
+    group_t group;
+    group = idle_group();
+    for (int lane = 0; lane < 4; lane++) set_lane(group, lane, 2'd0, 1'($urandom), random_address());
+    long_groups++;
+    if (long_groups == 12) begin
+      set_lane(group, 3, 2'd2, 1'b1, random_address());
+      long_groups = 0;
+    end
+    return group;
+  endfunction
+
+  // Indirect at lane counts_lane, then twelve groups of four conditional branches
+  function automatic group_t counts_group();
+    group_t group;
+    group = idle_group();
+    if (counts_groups_left == 0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane == counts_lane) set_lane(group, lane, 2'd2, 1'b1, random_address());
+        else set_lane(group, lane, 2'd0, 1'($urandom), random_address());
+      end
+      counts_lane = (counts_lane + 1) % 4;
+      counts_groups_left = 12;
+    end
+    else begin
+      for (int lane = 0; lane < 4; lane++) set_lane(group, lane, 2'd0, 1'($urandom), random_address());
+      counts_groups_left--;
+    end
+    return group;
+  endfunction
+
+  // Return to a fixed target, then a 48-branch segment ending at a fall-through
+  function automatic group_t case3_group();
+    group_t group;
+    group = idle_group();
+    if (counts_groups_left == 0) begin
+      set_lane(group, 0, 2'd0, 1'b1, 48'h0000_3000_0040);
+      set_lane(group, 1, 2'd0, 1'b0, 48'h0000_3000_0080);
+      set_lane(group, 2, 2'd0, 1'b1, 48'h0000_3000_0100);
+      set_lane(group, 3, 2'd2, 1'b1, 48'h0000_3456_7000);
+      counts_groups_left = 12;
+    end
+    else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        set_lane(group, lane, 2'd0, 1'b0, 48'h0000_3456_7000 + 48'(64 * counts_groups_left + 16 * lane + 16));
+      end
+      counts_groups_left--;
+    end
+    return group;
+  endfunction
+
+  // Dictionary traffic: four-branch segments from twelve start addresses whose
+  // entries fall into one block of eight sets, so each set holds more entries
+  // than ways and inserts, hits and pending inserts meet in one set
+  logic [47:0] dict_pools[16][12];
+  int dict_block = 0;
+
+  function automatic logic [6:0] four_branch_set(logic [47:0] start);
+    return fold7({fold10(start), 6'd3, 44'd0, 4'b0000});
+  endfunction
+
+  function automatic void dict_fill();
+    logic [47:0] high;
+    logic [47:0] candidate;
+    for (int block = 0; block < 16; block++) begin
+      high = random_address() & 48'hFFFF_FFFF_0000;
+      for (int slot = 0; slot < 12; slot++) begin
+        do candidate = high | 48'($urandom_range(65535));
+        while (four_branch_set(candidate) != 7'(8 * block));
+        dict_pools[block][slot] = candidate;
+      end
+    end
+  endfunction
+
+  function automatic group_t dict_group();
+    group_t group;
+    group = idle_group();
+    for (int lane = 0; lane < 3; lane++) set_lane(group, lane, 2'd0, 1'($urandom), random_address());
+    set_lane(group, 3, 2'd2, 1'b1, dict_pools[dict_block][$urandom_range(11)]);
+    return group;
+  endfunction
+
+  // Loop of 48-branch segments: the tail group's length decides whether the
+  // 48th branch closes in the group of the indirect branch (two closes) or alone
+  logic [47:0] loop48_target = '0;
+  logic [63:0] loop48_bits = '0;
+  int loop48_step = 0;
+  int loop48_tail = 2;
+
+  function automatic void loop48_new();
+    loop48_target = random_address();
+    loop48_bits = {$urandom, $urandom};
+    loop48_step = 0;
+    loop48_tail = 2;
+  endfunction
+
+  function automatic group_t loop48_group();
+    group_t group;
+    int lanes;
+    int place;
+    group = idle_group();
+    if ($urandom_range(9) == 0) return group;
+    lanes = loop48_step == 12 ? loop48_tail : 4;
+    for (int lane = 0; lane < lanes; lane++) begin
+      place = loop48_step * 4 + lane;
+      if (loop48_step == 0 && lane == 2) set_lane(group, lane, 2'd2, 1'b1, loop48_target);
+      else set_lane(group, lane, 2'd0, loop48_bits[place], loop48_target + 48'(16 * place + 16));
+    end
+    loop48_step++;
+    if (loop48_step == 13) begin
+      loop48_step = 0;
+      loop48_tail = $urandom_range(1, 4);
+    end
+    return group;
+  endfunction
+
+  function automatic group_t next_group();
+    group_t group;
+    case (core_mode)
+      CORE_QUEUE: begin
+        // Take the head in two statements: Verilator folds an if/else around
+        // pop_front() into one expression that evaluates both sides, and a
+        // pop that empties the queue then returns the idle group instead
+        group = idle_group();
+        if (group_queue.size() > 0) begin
+          group = group_queue[0];
+          group_queue.delete(0);
+        end
+      end
+      CORE_LOOP: group = loop_group();
+      CORE_LOOP5: group = loop5_group();
+      CORE_RANDOM: group = random_group();
+      CORE_LITERAL: group = literal_group();
+      CORE_LONG: group = long_group();
+      CORE_COUNTS: group = counts_group();
+      CORE_CASE3: group = case3_group();
+      CORE_DICT: group = dict_group();
+      CORE_LOOP48: group = loop48_group();
+      CORE_FILE: begin
+        if (file_index < file_groups.size()) begin
+          group = file_groups[file_index];
+          file_index++;
+        end
+        else group = idle_group();
+      end
+      default: group = idle_group();
+    endcase
+    return group;
+  endfunction
+
+  // Waiting
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_core);
+    #(drive_ns);
+  endtask
+
+  task automatic host_edge();
+    @(posedge clk_host);
+    #(drive_ns);
+  endtask
+
+  task automatic funnel_edge();
+    @(posedge clk_funnel);
+    #(drive_ns);
+  endtask
+
+  // Debug access with protocol checks
+  task automatic debug_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                              output logic [31:0] response);
+    int waited;
+    longint last_word_edge;
+    bit offered;
+    response = '0;
+    host_edge();
+    dbg_in_valid = 1'b1;
+    dbg_in_data = {write, 23'd0, address};
+    waited = 0;
+    do begin
+      host_edge();
+      waited++;
+      if (waited > 200) begin
+        bench_fail($sformatf("debug command %h not taken", dbg_in_data));
+        dbg_in_valid = 1'b0;
+        return;
+      end
+    end while (!host_in_taken);
+    if (write) begin
+      dbg_in_data = data;
+      host_edge();
+      if (!host_in_taken) bench_fail("dbg_in_ready fell between the command word and the data word");
+      while (!host_in_taken) begin
+        host_edge();
+        waited++;
+        if (waited > 200) begin
+          bench_fail("debug data word not taken");
+          dbg_in_valid = 1'b0;
+          return;
+        end
+      end
+    end
+    dbg_in_valid = 1'b0;
+    dbg_in_data = 32'($urandom);
+    last_word_edge = debug_edges;
+    if (!host_out_random) dbg_out_ready = 1'b1;
+    offered = 0;
+    do begin
+      host_edge();
+      if (host_out_valid_seen) offered = 1;
+      if (host_in_ready_seen && !host_out_taken) begin
+        bench_fail("dbg_in_ready is 1 while a response is waiting");
+      end
+      if (!offered && debug_edges - last_word_edge >= 5) begin
+        bench_fail("debug response later than the fourth edge after the last word");
+        offered = 1;
+      end
+      if (debug_edges - last_word_edge > 400) begin
+        bench_fail("debug response never taken");
+        return;
+      end
+    end while (!host_out_taken);
+    response = host_out_word;
+  endtask
+
+  task automatic debug_read(input logic [7:0] address, output logic [31:0] value);
+    debug_access(0, address, '0, value);
+  endtask
+
+  task automatic debug_write(input logic [7:0] address, input logic [31:0] data, output logic [31:0] response);
+    debug_access(1, address, data, response);
+  endtask
+
+  task automatic expect_read(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+    debug_read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      bench_fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic expect_write(input logic [7:0] address, input logic [31:0] data, input logic [31:0] expected);
+    logic [31:0] response;
+    debug_write(address, data, response);
+    if (response != expected) begin
+      bench_fail($sformatf("write %h to register %h answers %h, expected %h", data, address, response, expected));
+    end
+  endtask
+
+  // Trace enable and disable through CTRL
+  task automatic enable_trace();
+    enable_state = 2;
+    expect_write(REG_CTRL, 32'd1, 32'd1);
+    cycles(3);
+    enable_state = 1;
+  endtask
+
+  task automatic disable_trace();
+    enable_state = 2;
+    if (recording) stream_check.note_disable(core_cycle);
+    expect_write(REG_CTRL, 32'd0, 32'd0);
+    cycles(3);
+    enable_state = 0;
+  endtask
+
+  task automatic set_sync_period(int period);
+    stream_check.note_period(core_cycle, period & 16'hFFFF);
+    expect_write(REG_SYNC_PERIOD, 32'(period), 32'(period & 16'hFFFF));
+    stream_check.note_period(core_cycle, period & 16'hFFFF);
+  endtask
+
+  // Reset pulses; a loss is logged for the core and trace domains
+  task automatic pulse_resets(bit core, bit trace, bit debug, real core_ns, real trace_ns, real debug_ns);
+    loss_t core_loss;
+    loss_t trace_loss;
+    if (debug && recording && enable_state != 0) stream_check.note_disable(core_cycle);
+    if (debug) begin
+      enable_state = 2;
+      stream_check.note_period(core_cycle, 256);
+    end
+    core_loss.kind = LOSS_CORE;
+    core_loss.cycle = core_cycle;
+    core_loss.beat_mark = beats_taken + 4;
+    core_loss.skip_from = 0;
+    core_loss.consumed = 0;
+    trace_loss.kind = LOSS_TRACE;
+    trace_loss.cycle = core_cycle;
+    trace_loss.end_cycle = core_cycle;
+    trace_loss.beat_mark = beats_taken + 2;
+    trace_loss.skip_from = 0;
+    trace_loss.consumed = 0;
+    fork
+      if (core) begin
+        rst_core_n = 1'b0;
+        #(core_ns);
+        rst_core_n = 1'b1;
+        core_loss.end_cycle = core_cycle;
+      end
+      if (trace) begin
+        rst_trc_n = 1'b0;
+        #(trace_ns);
+        rst_trc_n = 1'b1;
+      end
+      if (debug) begin
+        rst_dbg_n = 1'b0;
+        #(debug_ns);
+        rst_dbg_n = 1'b1;
+      end
+    join
+    if ($test$plusargs("show_events")) begin
+      $display("reset pulse: core %0d trace %0d debug %0d at cycles %0d to %0d, beat marks %0d %0d", core, trace, debug,
+               core_loss.cycle, core_loss.end_cycle, core_loss.beat_mark, trace_loss.beat_mark);
+    end
+    if (core && recording) stream_check.losses.push_back(core_loss);
+    if (trace && recording) stream_check.losses.push_back(trace_loss);
+    if (debug) begin
+      cycles(12);
+      enable_state = 0;
+    end
+  endtask
+
+  task automatic pulse_core(real length_ns);
+    pulse_resets(1, 0, 0, length_ns, 0.0, 0.0);
+  endtask
+
+  task automatic pulse_trace(real length_ns);
+    pulse_resets(0, 1, 0, 0.0, length_ns, 0.0);
+  endtask
+
+  task automatic pulse_debug(real length_ns);
+    pulse_resets(0, 0, 1, 0.0, 0.0, length_ns);
+  endtask
+
+  // Wait for the trace bus to go quiet with the funnel ready
+  task automatic wait_quiet();
+    int quiet;
+    int waited;
+    ready_mode_t saved;
+    saved = ready_mode;
+    ready_mode = READY_ALWAYS;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 64) begin
+      funnel_edge();
+      quiet = trc_valid ? 0 : quiet + 1;
+      waited++;
+      if (waited > 20000) begin
+        bench_fail("trace bus never went quiet");
+        break;
+      end
+    end
+    ready_mode = saved;
+  endtask
+
+  // Start from power-on with every reset asserted
+  task automatic power_up();
+    loss_t loss;
+    rst_core_n = 1'b0;
+    rst_trc_n = 1'b0;
+    rst_dbg_n = 1'b0;
+    cycles(24);
+    rst_core_n = 1'b1;
+    rst_trc_n = 1'b1;
+    rst_dbg_n = 1'b1;
+    cycles(20);
+    start_recording();
+  endtask
+
+  task automatic start_recording();
+    loss_t loss;
+    loss.kind = LOSS_POWER;
+    loss.cycle = core_cycle;
+    loss.end_cycle = core_cycle;
+    loss.beat_mark = 0;
+    loss.skip_from = 0;
+    loss.consumed = 0;
+    stream_check.losses.push_back(loss);
+    stream_check.note_period(core_cycle, 256);
+    recording = 1;
+    phase_check_on = 1;
+    stall_rule_on = 1;
+  endtask
+
+  // Fill the recent-path buffer with the funnel stopped
+  task automatic fill_buffer(int level);
+    logic [31:0] status;
+    int fed;
+    longint presented_before;
+    longint stalls_before;
+    core_mode = CORE_QUEUE;
+    wait_quiet();
+    ready_mode = READY_NEVER;
+    cycles(10);
+    presented_before = presented_groups;
+    stalls_before = stall_cycles;
+    if (level == 0) begin
+      repeat (4) group_queue.push_back(literal_group());
+      cycles(60);
+      debug_read(REG_STATUS, status);
+      if (!status[2]) bench_fail("buffer not empty with four records sent to a stopped funnel");
+    end
+    else begin
+      fed = 0;
+      do begin
+        group_queue.push_back(literal_group());
+        cycles(30);
+        debug_read(REG_STATUS, status);
+        fed++;
+      end while (status[2] && fed < 200);
+      if (status[2]) bench_fail($sformatf("buffer never held a record with the funnel stopped (STATUS %h)", status));
+      if (level >= 128) begin
+        repeat (level - 1) group_queue.push_back(literal_group());
+        while (group_queue.size() > 0) cycles(1);
+        cycles(40);
+      end
+      if (level >= 256) begin
+        repeat (64) group_queue.push_back(literal_group());
+        cycles(200);
+        if (!stall_last) bench_fail("rt_stall_req is 0 with the buffer full");
+      end
+    end
+    progress($sformatf("buffer filled to level %0d: %0d groups presented, %0d left, rt_stall_req high in %0d cycles",
+                       level, presented_groups - presented_before, group_queue.size(), stall_cycles - stalls_before));
+  endtask
+
+  // Close the run: drain, decode and check
+  task automatic finish_run();
+    int fresh_count;
+    int sync_indices[$];
+    core_mode = CORE_IDLE;
+    cycles(20);
+    if (enable_state != 0) disable_trace();
+    wait_quiet();
+    decoder.step(1);
+    if ($test$plusargs("show_events")) begin
+      foreach (decoder.events[index]) $display("event %0d beat %0d bit %0d cycle %0d: %s", index, decoder.events[index].beat,
+                                               decoder.events[index].bit_position, decoder.events[index].cycle,
+                                               decoder.events[index].describe());
+      foreach (store.data[index]) $display("beat %0d cycle %0d: %h", index, store.cycle[index], store.data[index]);
+    end
+    progress($sformatf("decoding %0d beats: %0d events", store.data.size(), decoder.events.size()));
+    stream_check.run(decoder.events, store);
+    failures += stream_check.failures;
+    progress($sformatf("%0d periodic syncs checked against SYNC_PERIOD", stream_check.periodic_checked));
+    progress($sformatf("%0d syncs, %0d index, %0d literal, %0d drain, %0d end, %0d cut packets, %0d lanes logged",
+                       stream_check.syncs, stream_check.hits, stream_check.literals, stream_check.drains, stream_check.ends, stream_check.cuts,
+                       stream_check.lanes.size()));
+    fresh_decoders();
+  endtask
+
+  // A decoder started near each sync must agree from there on
+  task automatic fresh_decoders();
+    int sync_indices[$];
+    int step_size;
+    int checked;
+    foreach (decoder.events[index]) begin
+      if (decoder.events[index].kind == EV_SYNC) sync_indices.push_back(index);
+    end
+    step_size = sync_indices.size() / 400 + 1;
+    checked = 0;
+    for (int pick = 0; pick < sync_indices.size(); pick += step_size) begin
+      trace_decoder fresh;
+      beat_store part;
+      trace_event item;
+      int first_beat;
+      int last_beat;
+      int start_bit;
+      int offset;
+      int main_index;
+      int sync_beat;
+      sync_beat = decoder.events[sync_indices[pick]].beat;
+      first_beat = sync_beat > 3 ? sync_beat - 3 : 0;
+      if (pick > 0 && first_beat <= decoder.events[sync_indices[pick - 1]].beat + 3) first_beat = sync_beat;
+      last_beat = pick + 3 < sync_indices.size() ? decoder.events[sync_indices[pick + 3]].beat : store.data.size();
+      part = store.slice(first_beat, last_beat);
+      start_bit = $urandom_range((sync_beat - first_beat) * 64);
+      fresh = new(part, start_bit);
+      fresh.step(1);
+      offset = first_beat * 64;
+      main_index = sync_indices[pick];
+      foreach (fresh.events[index]) begin
+        item = fresh.events[index];
+        if (item.beat + first_beat >= last_beat - 6) break;
+        if (main_index >= decoder.events.size()) break;
+        item.beat += first_beat;
+        item.bit_position += offset;
+        if (!item.same_as(decoder.events[main_index])) begin
+          bench_fail($sformatf("decoder started at bit %0d disagrees at beat %0d: %s against %s", start_bit + offset,
+                               item.beat, item.describe(), decoder.events[main_index].describe()));
+          break;
+        end
+        main_index++;
+      end
+      checked++;
+    end
+    progress($sformatf("%0d fresh decoders started before syncs agree with the main decoder", checked));
+  endtask
+
+  // Wait for a fraction of a core cycle after the next edge
+  task automatic at_offset(real fraction);
+    @(posedge clk_core);
+    #(period_ns * fraction);
+  endtask
+
+  function automatic group_t conditional_group(int count);
+    group_t group;
+    group = idle_group();
+    for (int lane = 0; lane < count; lane++) set_lane(group, lane, 2'd0, 1'($urandom), random_address());
+    return group;
+  endfunction
+
+  task automatic wait_queue_empty();
+    int waited;
+    waited = 0;
+    while (group_queue.size() > 0 && waited < 20000) begin
+      cycles(1);
+      waited++;
+    end
+    if (group_queue.size() > 0) bench_fail("core model could not present its queued groups");
+  endtask
+
+  // Run 1: sustained workload and the two figures
+  task automatic run_workload();
+    longint start_cycle;
+    longint start_lanes;
+    longint start_edges;
+    longint start_beats;
+    real rate;
+    power_up();
+    set_sync_period(0);
+    enable_trace();
+    progress("loop of three conditional branches and a return, four branches offered every cycle, SYNC_PERIOD 0");
+    ready_mode = READY_ALWAYS;
+    core_mode = CORE_LOOP;
+    cycles(300);
+    start_cycle = core_cycle;
+    start_lanes = accepted_lanes;
+    cycles(4000);
+    rate = real'(accepted_lanes - start_lanes) / real'(core_cycle - start_cycle);
+    progress($sformatf("%0d branches accepted in %0d cycles", accepted_lanes - start_lanes, core_cycle - start_cycle));
+    $display("FIGURE retire_branches_per_cycle %0.3f", rate);
+    if (rate < 3.999) bench_fail($sformatf("loop within the bus rate accepted only %0.3f branches a cycle", rate));
+
+    progress("random literals every cycle, output saturated, funnel always ready");
+    set_sync_period(256);
+    core_mode = CORE_LITERAL;
+    cycles(800);
+    start_edges = trace_edges;
+    start_beats = beats_taken;
+    bubble_edges.delete();
+    cycles(4000);
+    foreach (bubble_edges[index]) begin
+      if (index < 8) progress($sformatf("no beat offered at the trace edge of cycle %0d", bubble_edges[index]));
+    end
+    rate = real'(beats_taken - start_beats) / real'(trace_edges - start_edges);
+    progress($sformatf("%0d beats in %0d trace cycles", beats_taken - start_beats, trace_edges - start_edges));
+    $display("FIGURE trace_beats_per_cycle %0.3f", rate);
+    if (rate < 0.999) bench_fail($sformatf("saturated output sent only %0.3f beats a trace cycle", rate));
+
+    progress("loop with periodic syncs every 256 segments");
+    core_mode = CORE_LOOP;
+    cycles(1500);
+    finish_run();
+  endtask
+
+  // Run 2: long funnel back-pressure
+  task automatic run_stall();
+    longint stalls_before;
+    longint lanes_before;
+    power_up();
+    enable_trace();
+    progress("funnel stopped with random literals offered every cycle");
+    stalls_before = stall_cycles;
+    core_mode = CORE_LITERAL;
+    ready_mode = READY_NEVER;
+    cycles(2500);
+    lanes_before = accepted_lanes;
+    cycles(500);
+    if (stall_cycles == stalls_before) bench_fail("rt_stall_req never rose with the funnel stopped");
+    if (accepted_lanes != lanes_before) bench_fail("branches still accepted with the buffer full and the funnel stopped");
+    progress($sformatf("%0d branches accepted before the stall held, rt_stall_req high in %0d cycles", lanes_before,
+                       stall_cycles - stalls_before));
+    progress("funnel ready 30% of trace cycles");
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    cycles(2000);
+    progress("long stalls of 600 cycles");
+    repeat (3) begin
+      ready_mode = READY_NEVER;
+      cycles(600);
+      ready_mode = READY_ALWAYS;
+      cycles(300);
+    end
+    progress("random traffic with random back-pressure");
+    core_mode = CORE_RANDOM;
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    cycles(1500);
+    finish_run();
+  endtask
+
+  // Run 3: periodic syncs and fresh decoders
+  task automatic run_sync();
+    int gaps[int];
+    power_up();
+    set_sync_period(1);
+    enable_trace();
+    progress("loop of five conditional branches, a sync after every 48-branch segment");
+    core_mode = CORE_LOOP5;
+    cycles(800);
+    progress("target repeated across a sync that starts at a fall-through");
+    counts_groups_left = 0;
+    core_mode = CORE_CASE3;
+    cycles(800);
+    progress("four-branch groups entering at counts 44 to 47, SYNC_PERIOD 5");
+    set_sync_period(5);
+    counts_groups_left = 0;
+    core_mode = CORE_COUNTS;
+    cycles(1200);
+    progress("loop with a return every four branches, SYNC_PERIOD 3, random back-pressure");
+    set_sync_period(3);
+    core_mode = CORE_LOOP;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    cycles(800);
+    ready_mode = READY_ALWAYS;
+    for (int period = 1; period <= 4; period++) begin
+      progress($sformatf("48-branch segments closing alone or together with an indirect branch, SYNC_PERIOD %0d",
+                         period));
+      set_sync_period(period);
+      loop48_new();
+      core_mode = CORE_LOOP48;
+      cycles(500);
+    end
+    finish_run();
+    foreach (stream_check.periodic_gaps[index]) gaps[stream_check.periodic_gaps[index]]++;
+    foreach (gaps[gap]) progress($sformatf("%0d periodic syncs after %0d segments", gaps[gap], gap));
+    if (stream_check.syncs < 60) bench_fail($sformatf("only %0d syncs decoded", stream_check.syncs));
+    if (stream_check.periodic_checked < 100) begin
+      bench_fail($sformatf("only %0d periodic syncs checked against SYNC_PERIOD", stream_check.periodic_checked));
+    end
+  endtask
+
+  // Run 4: registers, responses, enable and disable
+  task automatic run_config();
+    logic [31:0] value;
+    int drains_30;
+    int bare_ends;
+    power_up();
+    progress("register reset values and access rules");
+    expect_read(REG_ID, ID_VALUE, '1);
+    expect_read(REG_CTRL, 32'd0, '1);
+    expect_read(REG_SYNC_PERIOD, 32'd256, '1);
+    expect_read(REG_STATUS, 32'h4, '1);
+    expect_read(8'h7F, 32'd0, '1);
+    expect_write(8'h55, 32'hFFFF_FFFF, 32'd0);
+    expect_write(REG_ID, 32'd0, ID_VALUE);
+    expect_write(REG_SYNC_PERIOD, 32'hFFFF_1234, 32'h1234);
+    expect_read(REG_SYNC_PERIOD, 32'h1234, '1);
+    expect_write(REG_STATUS, 32'hFFFF_FFFE, 32'h4);
+    expect_write(REG_CTRL, 32'hFFFF_FFFE, 32'd0);
+    progress("reads with random response back-pressure");
+    host_out_random = 1;
+    repeat (6) expect_read(REG_ID, ID_VALUE, '1);
+    expect_read(REG_SYNC_PERIOD, 32'h1234, '1);
+    host_out_random = 0;
+    set_sync_period(0);
+    enable_trace();
+    expect_read(REG_STATUS, 32'h2, 32'h3);
+
+    progress("thirty branches left open when trace is disabled");
+    core_mode = CORE_LOOP;
+    cycles(100);
+    core_mode = CORE_QUEUE;
+    repeat (7) group_queue.push_back(conditional_group(4));
+    group_queue.push_back(conditional_group(2));
+    wait_queue_empty();
+    cycles(10);
+    disable_trace();
+    wait_quiet();
+    expect_read(REG_STATUS, 32'h4, 32'h6);
+
+    progress("disable with an empty open segment");
+    enable_trace();
+    core_mode = CORE_LOOP;
+    cycles(100);
+    core_mode = CORE_IDLE;
+    cycles(20);
+    disable_trace();
+    wait_quiet();
+
+    progress("enable written again while the drain is in flight");
+    enable_trace();
+    core_mode = CORE_RANDOM;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    cycles(200);
+    enable_state = 2;
+    stream_check.note_disable(core_cycle);
+    expect_write(REG_CTRL, 32'd0, 32'd0);
+    expect_write(REG_CTRL, 32'd1, 32'd1);
+    cycles(3);
+    enable_state = 1;
+    cycles(300);
+
+    progress("SYNC_PERIOD written while trace runs");
+    set_sync_period(4);
+    cycles(500);
+
+    progress("buffer status with the funnel stopped");
+    ready_mode = READY_NEVER;
+    cycles(300);
+    expect_read(REG_STATUS, 32'h2, 32'h6);
+    core_mode = CORE_IDLE;
+    wait_quiet();
+    expect_read(REG_STATUS, 32'h6, 32'h6);
+    finish_run();
+
+    drains_30 = 0;
+    bare_ends = 0;
+    foreach (decoder.events[index]) begin
+      if (decoder.events[index].kind == EV_DRAIN && decoder.events[index].length == 30) drains_30++;
+      if (decoder.events[index].kind == EV_END && index > 0 && decoder.events[index - 1].kind == EV_HIT) bare_ends++;
+    end
+    foreach (decoder.events[index]) begin
+      if (decoder.events[index].kind inside {EV_DRAIN, EV_END}) begin
+        progress($sformatf("beat %0d: %s after %s", decoder.events[index].beat, decoder.events[index].describe(),
+                           decoder.events[index - 1].describe()));
+      end
+    end
+    if (drains_30 == 0) bench_fail("no DRAIN_LIT of the thirty open branches");
+    if (bare_ends == 0) bench_fail("no END without a DRAIN_LIT after a disable with an empty open segment");
+    progress($sformatf("%0d drains of thirty branches, %0d ends without a drain", drains_30, bare_ends));
+  endtask
+
+  // Run 5: core reset alone
+  task automatic run_reset_core();
+    int levels[4] = '{0, 1, 128, 256};
+    power_up();
+    set_sync_period(64);
+    enable_trace();
+    core_mode = CORE_RANDOM;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    cycles(400);
+    progress("core reset alone in mid-traffic, a group offered in every cycle");
+    at_offset(0.4);
+    pulse_core(10.0 * period_ns);
+    cycles(400);
+
+    progress("core reset while a beat waits on a stopped funnel");
+    ready_mode = READY_MANUAL;
+    funnel_edge();
+    trc_ready = 1'b0;
+    while (!trc_valid) funnel_edge();
+    pulse_core(6.0 * period_ns);
+    cycles(60);
+    ready_mode = READY_RANDOM;
+    cycles(400);
+
+    foreach (levels[index]) begin
+      progress($sformatf("core reset with the buffer at level %0d", levels[index]));
+      fill_buffer(levels[index]);
+      at_offset(0.6);
+      pulse_core(6.0 * period_ns);
+      cycles(30);
+      core_mode = CORE_RANDOM;
+      ready_mode = READY_RANDOM;
+      cycles(500);
+    end
+
+    progress("core reset at ten offsets within the cycle");
+    for (int offset = 0; offset < 10; offset++) begin
+      at_offset((offset + 0.5) / 10.0);
+      pulse_core(5.0 * period_ns);
+      cycles(80);
+    end
+    expect_read(REG_STATUS, 32'h2, 32'h3);
+    finish_run();
+  endtask
+
+  // Reset the trace domain after a beat of a multi-beat literal: part 0 and 1 cut
+  // the literal after its first or second beat, part 2 follows its last beat
+  task automatic cut_literal(int part);
+    int tries;
+    int packet_start;
+    int packet_end;
+    int last;
+    bit found;
+    longint beats_before;
+    ready_mode = READY_MANUAL;
+    tries = 0;
+    forever begin
+      funnel_edge();
+      trc_ready = 1'b1;
+      beats_before = beats_taken;
+      funnel_edge();
+      trc_ready = 1'b0;
+      last = store.data.size() - 1;
+      found = 0;
+      if (beats_taken != beats_before) begin
+        if (part == 0 && decoder.literal_around(last * 64 + 63, packet_start, packet_end)) begin
+          found = packet_start / 64 == last && packet_end > (last + 1) * 64;
+        end
+        if (part == 1 && decoder.literal_around(last * 64, packet_start, packet_end)) begin
+          found = packet_start / 64 == last - 1 && packet_end > (last + 1) * 64;
+        end
+        if (part == 2 && decoder.events.size() > 0) begin
+          trace_event newest;
+          newest = decoder.events[decoder.events.size() - 1];
+          packet_start = newest.bit_position;
+          packet_end = newest.end_position;
+          found = newest.kind == EV_LITERAL && packet_start < last * 64 && packet_end > last * 64
+                  && packet_end <= (last + 1) * 64 && packet_end - packet_start > 64;
+        end
+      end
+      if (found) begin
+        progress($sformatf("trace reset after beat %0d of the literal at bits %0d to %0d", last - packet_start / 64,
+                           packet_start, packet_end));
+        pulse_trace(10.0 * period_ns);
+        ready_mode = READY_RANDOM;
+        cycles(300);
+        return;
+      end
+      tries++;
+      if (tries > 2000) begin
+        bench_fail($sformatf("no literal found to reset the trace domain at its part %0d", part));
+        ready_mode = READY_RANDOM;
+        return;
+      end
+    end
+  endtask
+
+  // Run 6: trace reset alone
+  task automatic run_reset_trc();
+    int levels[4] = '{0, 1, 128, 256};
+    power_up();
+    set_sync_period(64);
+    enable_trace();
+    core_mode = CORE_RANDOM;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    cycles(400);
+    progress("trace reset alone in mid-traffic");
+    at_offset(0.3);
+    pulse_trace(20.0 * period_ns);
+    cycles(400);
+
+    foreach (levels[index]) begin
+      progress($sformatf("trace reset with the buffer at level %0d", levels[index]));
+      fill_buffer(levels[index]);
+      at_offset(0.6);
+      pulse_trace(10.0 * period_ns);
+      cycles(30);
+      core_mode = CORE_RANDOM;
+      ready_mode = READY_RANDOM;
+      cycles(500);
+    end
+
+    progress("trace reset at each beat of a multi-beat literal");
+    core_mode = CORE_LONG;
+    long_groups = 0;
+    ready_mode = READY_RANDOM;
+    cycles(200);
+    for (int part = 0; part < 3; part++) cut_literal(part);
+
+    progress("trace reset at ten offsets while a beat is held");
+    core_mode = CORE_RANDOM;
+    for (int offset = 0; offset < 10; offset++) begin
+      ready_mode = READY_MANUAL;
+      funnel_edge();
+      trc_ready = 1'b0;
+      while (!trc_valid) funnel_edge();
+      @(posedge clk_funnel);
+      #(2.0 * period_ns * (offset + 0.5) / 10.0);
+      fork
+        pulse_trace(10.0 * period_ns);
+        begin
+          repeat (3) @(posedge clk_funnel);
+          #(drive_ns);
+          trc_ready = 1'b1;
+        end
+      join
+      ready_mode = READY_RANDOM;
+      cycles(100);
+    end
+    finish_run();
+  endtask
+
+  // Run 7: debug reset alone
+  task automatic run_reset_dbg();
+    longint rise_edge;
+    longint taken_edge;
+    logic [31:0] value;
+    power_up();
+    set_sync_period(100);
+    enable_trace();
+    core_mode = CORE_RANDOM;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    cycles(300);
+    progress("debug reset alone in mid-traffic");
+    at_offset(0.5);
+    pulse_debug(24.0 * period_ns);
+    cycles(40);
+    expect_read(REG_CTRL, 32'd0, '1);
+    expect_read(REG_SYNC_PERIOD, 32'd256, '1);
+    expect_read(REG_STATUS, 32'd0, 32'h3);
+    enable_trace();
+    cycles(300);
+
+    progress("debug reset at ten offsets while a command and a response are held");
+    core_mode = CORE_IDLE;
+    disable_trace();
+    for (int offset = 0; offset < 10; offset++) begin
+      set_sync_period(77);
+      host_edge();
+      dbg_out_ready = 1'b0;
+      dbg_in_valid = 1'b1;
+      dbg_in_data = {1'b0, 23'd0, REG_ID};
+      do host_edge(); while (!host_in_taken);
+      dbg_in_data = {1'b0, 23'd0, REG_SYNC_PERIOD};
+      repeat (6) host_edge();
+      if (!host_out_valid_seen || host_in_taken) bench_fail("held response or held command not as expected");
+      @(posedge clk_host);
+      #(4.0 * period_ns * (offset + 0.5) / 10.0);
+      rst_dbg_n = 1'b0;
+      stream_check.note_period(core_cycle, 256);
+      #(17.0 * period_ns);
+      rst_dbg_n = 1'b1;
+      rise_edge = debug_edges;
+      dbg_out_ready = 1'b1;
+      do host_edge(); while (!host_in_taken && debug_edges - rise_edge < 20);
+      taken_edge = debug_edges - rise_edge;
+      if (taken_edge < 3 || taken_edge > 4) begin
+        bench_fail($sformatf("held command taken at debug edge %0d after the reset pin rose, expected 3 or 4",
+                             taken_edge));
+      end
+      dbg_in_valid = 1'b0;
+      do host_edge(); while (!host_out_taken && debug_edges - rise_edge < 40);
+      if (!host_out_taken || host_out_word != 32'd256) begin
+        bench_fail($sformatf("first response after the debug reset is %h, expected the SYNC_PERIOD reset value",
+                             host_out_word));
+      end
+      progress($sformatf("offset %0d: held command taken at debug edge %0d after the pin rose", offset, taken_edge));
+    end
+    enable_trace();
+    core_mode = CORE_RANDOM;
+    cycles(300);
+    cycles(40);
+    finish_run();
+  endtask
+
+  // Run 8: minimum-length resets from a random start
+  task automatic run_reset_min();
+    logic [31:0] status;
+    real core_min;
+    real trace_min;
+    real debug_min;
+    core_min = 4.0 * period_ns;
+    trace_min = 8.0 * period_ns;
+    debug_min = 16.0 * period_ns;
+    rst_core_n = 1'b1;
+    rst_trc_n = 1'b1;
+    rst_dbg_n = 1'b1;
+    progress("random inputs from a random state before any reset");
+    core_mode = CORE_FREE;
+    ready_mode = READY_FREE;
+    cycles(48);
+    progress("all resets together at minimum length");
+    at_offset(0.4);
+    pulse_resets(1, 1, 1, core_min, trace_min, debug_min);
+    core_mode = CORE_IDLE;
+    ready_mode = READY_ALWAYS;
+    dbg_in_valid = 1'b0;
+    dbg_out_ready = 1'b0;
+    cycles(20);
+    start_recording();
+    expect_read(REG_ID, ID_VALUE, '1);
+    expect_read(REG_STATUS, 32'h4, '1);
+    set_sync_period(40);
+    enable_trace();
+    core_mode = CORE_RANDOM;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    cycles(200);
+
+    for (int domain = 0; domain < 4; domain++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        progress($sformatf("%s at minimum length, %0d core cycles after a debug edge",
+                           domain == 0 ? "core reset" : domain == 1 ? "trace reset" : domain == 2 ? "debug reset" :
+                           "all resets", phase));
+        if (domain >= 2) set_sync_period(77);
+        @(posedge clk_host);
+        repeat (phase) @(posedge clk_core);
+        #(period_ns * 0.4);
+        case (domain)
+          0: fork
+            pulse_core(core_min);
+            debug_read(REG_STATUS, status);
+          join
+          1: fork
+            pulse_trace(trace_min);
+            debug_read(REG_STATUS, status);
+          join
+          2: pulse_debug(debug_min);
+          default: pulse_resets(1, 1, 1, core_min, trace_min, debug_min);
+        endcase
+        cycles(20);
+        if (domain >= 2) begin
+          expect_read(REG_CTRL, 32'd0, '1);
+          expect_read(REG_SYNC_PERIOD, 32'd256, '1);
+          set_sync_period(40);
+          enable_trace();
+        end
+        cycles(150);
+      end
+    end
+    finish_run();
+  endtask
+
+  // Run 9: retire rule errors
+  function automatic group_t error_group(int closers);
+    group_t group;
+    int placed;
+    int lane;
+    group = conditional_group(4);
+    placed = 0;
+    while (placed < closers) begin
+      lane = $urandom_range(3);
+      if (group.kind[2 * lane +: 2] < 2) begin
+        set_lane(group, lane, 2'($urandom_range(2, 3)), 1'b1, random_address());
+        placed++;
+      end
+    end
+    return group;
+  endfunction
+
+  function automatic group_t error_group_lanes(logic [3:0] mask);
+    group_t group;
+    group = conditional_group(4);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (mask[lane]) set_lane(group, lane, 2'($urandom_range(2, 3)), 1'b1, random_address());
+    end
+    return group;
+  endfunction
+
+  function automatic group_t closing_group();
+    group_t group;
+    group = conditional_group(3);
+    set_lane(group, 3, 2'd2, 1'b1, random_address());
+    return group;
+  endfunction
+
+  task automatic queue_open_47();
+    group_queue.push_back(closing_group());
+    repeat (11) group_queue.push_back(conditional_group(4));
+    group_queue.push_back(conditional_group(3));
+  endtask
+
+  task automatic expect_error_and_clear();
+    logic [31:0] response;
+    expect_read(REG_STATUS, 32'h1, 32'h1);
+    debug_write(REG_STATUS, 32'h1, response);
+    if (response[0]) bench_fail("writing 1 to STATUS.error did not clear it");
+    expect_read(REG_STATUS, 32'h0, 32'h1);
+  endtask
+
+  task automatic run_error();
+    group_t group;
+    power_up();
+    set_sync_period(0);
+    enable_trace();
+    error_groups_allowed = 1;
+    core_mode = CORE_QUEUE;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    for (int mask = 3; mask < 16; mask++) begin
+      if ($countones(mask) < 2) continue;
+      progress($sformatf("group with closing lanes %b after a 47-branch segment", 4'(mask)));
+      queue_open_47();
+      group_queue.push_back(error_group_lanes(4'(mask)));
+      repeat (6) group_queue.push_back(closing_group());
+      wait_queue_empty();
+      cycles(60);
+      expect_error_and_clear();
+    end
+
+    progress("two closes in one group without an error");
+    queue_open_47();
+    group = conditional_group(4);
+    set_lane(group, 1, 2'd2, 1'b1, random_address());
+    group_queue.push_back(group);
+    repeat (6) group_queue.push_back(closing_group());
+    wait_queue_empty();
+    cycles(60);
+    expect_read(REG_STATUS, 32'h0, 32'h1);
+
+    progress("two closing lanes counting the anchor lane");
+    disable_trace();
+    enable_trace();
+    group = conditional_group(4);
+    set_lane(group, 0, 2'd2, 1'b1, random_address());
+    set_lane(group, 2, 2'd3, 1'b1, random_address());
+    group_queue.push_back(group);
+    repeat (6) group_queue.push_back(closing_group());
+    wait_queue_empty();
+    cycles(60);
+    expect_error_and_clear();
+
+    progress("core reset clears STATUS.error");
+    queue_open_47();
+    group_queue.push_back(error_group(2));
+    wait_queue_empty();
+    cycles(40);
+    expect_read(REG_STATUS, 32'h1, 32'h1);
+    pulse_core(6.0 * period_ns);
+    cycles(20);
+    expect_read(REG_STATUS, 32'h0, 32'h1);
+    repeat (6) group_queue.push_back(closing_group());
+    wait_queue_empty();
+
+    progress("debug reset keeps STATUS.error");
+    group_queue.push_back(error_group(3));
+    repeat (3) group_queue.push_back(closing_group());
+    wait_queue_empty();
+    cycles(40);
+    pulse_debug(20.0 * period_ns);
+    cycles(20);
+    expect_error_and_clear();
+    enable_trace();
+    repeat (10) group_queue.push_back(closing_group());
+    wait_queue_empty();
+    cycles(40);
+    finish_run();
+  endtask
+
+  // Run 10: beats against the reference model
+  task automatic run_counts();
+    string groups_path;
+    string beats_path;
+    int file;
+    int group_lines;
+    int beat_lines;
+    string line;
+    logic [207:0] group_memory[8192];
+    logic [63:0] beat_memory[8192];
+    int compared;
+    groups_path = "tests/cases/counts_groups.hex";
+    beats_path = "tests/cases/counts_beats.hex";
+    time_hold = 1;
+    time_count = '0;
+    ts_gray = '0;
+    foreach (group_memory[index]) group_memory[index] = '0;
+    foreach (beat_memory[index]) beat_memory[index] = '0;
+
+    // Check the vector files before use
+    file = $fopen(groups_path, "r");
+    if (file == 0) begin
+      bench_fail($sformatf("missing %s: generate the reference-model vectors first", groups_path));
+      return;
+    end
+    group_lines = 0;
+    while ($fgets(line, file) > 0) if (line.len() > 8) group_lines++;
+    $fclose(file);
+    file = $fopen(beats_path, "r");
+    if (file == 0) begin
+      bench_fail($sformatf("missing %s: generate the reference-model vectors first", beats_path));
+      return;
+    end
+    beat_lines = 0;
+    while ($fgets(line, file) > 0) if (line.len() > 8) beat_lines++;
+    $fclose(file);
+    if (group_lines == 0 || beat_lines == 0 || group_lines > 8192 || beat_lines > 8192) begin
+      bench_fail($sformatf("vector files hold %0d groups and %0d beats", group_lines, beat_lines));
+      return;
+    end
+    $readmemh(groups_path, group_memory);
+    $readmemh(beats_path, beat_memory);
+    for (int index = 0; index < group_lines; index++) file_groups.push_back(group_t'(group_memory[index]));
+    progress($sformatf("%0d groups and %0d expected beats read", group_lines, beat_lines));
+
+    power_up();
+    set_sync_period(0);
+    enable_trace();
+    ready_mode = READY_ALWAYS;
+    file_index = 0;
+    core_mode = CORE_FILE;
+    while (file_index < file_groups.size()) cycles(1);
+    cycles(10);
+    core_mode = CORE_IDLE;
+    finish_run();
+
+    compared = 0;
+    if (store.data.size() != beat_lines) begin
+      bench_fail($sformatf("%0d beats received, the reference model gives %0d", store.data.size(), beat_lines));
+    end
+    for (int index = 0; index < store.data.size() && index < beat_lines; index++) begin
+      if (store.data[index] != beat_memory[index]) begin
+        bench_fail($sformatf("beat %0d is %h, the reference model gives %h", index, store.data[index],
+                             beat_memory[index]));
+        break;
+      end
+      compared++;
+    end
+    progress($sformatf("%0d beats equal to the reference model", compared));
+  endtask
+
+  // Run 11: power-on in every order of reset release
+  task automatic run_poweron();
+    int orders[6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+    loss_t loss;
+    longint assert_cycle;
+    cycles(30);
+    for (int scenario = 0; scenario < 12; scenario++) begin
+      int order;
+      int parity;
+      order = scenario / 2;
+      parity = scenario % 2;
+      if (scenario > 0) begin
+        at_offset(0.4);
+        assert_cycle = core_cycle;
+        rst_core_n = 1'b0;
+        rst_trc_n = 1'b0;
+        rst_dbg_n = 1'b0;
+        enable_state = 0;
+        stream_check.note_period(core_cycle, 256);
+        cycles(30);
+      end
+      progress($sformatf("release order %0d %0d %0d (0 core, 1 trace, 2 debug) at parity %0d", orders[order][0],
+                         orders[order][1], orders[order][2], parity));
+      @(posedge clk_host);
+      repeat (parity) @(posedge clk_core);
+      #(period_ns * 0.4);
+      for (int step = 0; step < 3; step++) begin
+        case (orders[order][step])
+          0: rst_core_n = 1'b1;
+          1: rst_trc_n = 1'b1;
+          default: rst_dbg_n = 1'b1;
+        endcase
+        repeat (3) @(posedge clk_core);
+        #(period_ns * 0.4);
+      end
+      if (scenario == 0) begin
+        cycles(20);
+        start_recording();
+      end
+      else begin
+        loss.kind = LOSS_CORE;
+        loss.cycle = assert_cycle;
+        loss.end_cycle = core_cycle;
+        loss.beat_mark = beats_taken + 4;
+        loss.skip_from = 0;
+        loss.consumed = 0;
+        stream_check.losses.push_back(loss);
+        loss.kind = LOSS_TRACE;
+        stream_check.losses.push_back(loss);
+        cycles(20);
+      end
+      expect_read(REG_ID, ID_VALUE, '1);
+      set_sync_period(32);
+      enable_trace();
+      core_mode = CORE_RANDOM;
+      ready_mode = READY_RANDOM;
+      ready_percent = 60;
+      cycles(250);
+      core_mode = CORE_IDLE;
+      cycles(10);
+      disable_trace();
+      wait_quiet();
+    end
+    finish_run();
+  endtask
+
+  // Run 12: random mix
+  task automatic run_random();
+    core_mode_t modes[7] = '{CORE_RANDOM, CORE_RANDOM, CORE_LOOP, CORE_COUNTS, CORE_LITERAL, CORE_LOOP5, CORE_DICT};
+    power_up();
+    set_sync_period(0);
+    enable_trace();
+    dict_fill();
+    progress("more entries than ways in each block of eight sets, every block twice, SYNC_PERIOD 0");
+    ready_mode = READY_ALWAYS;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int block = 0; block < 16; block++) begin
+        dict_block = pass == 0 ? block : (block * 5 + 3) % 16;
+        core_mode = CORE_DICT;
+        cycles(100);
+      end
+    end
+    progress("the same with SYNC_PERIOD 3 and random back-pressure");
+    set_sync_period(3);
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    for (int block = 0; block < 16; block++) begin
+      dict_block = block;
+      cycles(60);
+    end
+
+    set_sync_period($urandom_range(8, 40));
+    for (int phase = 0; phase < 12; phase++) begin
+      core_mode = modes[$urandom_range(6)];
+      case ($urandom_range(3))
+        0: ready_mode = READY_ALWAYS;
+        1: begin
+          ready_mode = READY_NEVER;
+          cycles($urandom_range(100, 600));
+          ready_mode = READY_RANDOM;
+        end
+        default: ready_mode = READY_RANDOM;
+      endcase
+      ready_percent = $urandom_range(20, 95);
+      progress($sformatf("phase %0d: traffic %s, funnel ready %0d%%", phase, core_mode.name(), ready_percent));
+      cycles(500);
+      if (phase == 5) begin
+        core_mode = CORE_RANDOM;
+        disable_trace();
+        cycles($urandom_range(10, 60));
+        enable_trace();
+      end
+      if (phase == 8) set_sync_period($urandom_range(0, 12));
+      expect_read(REG_STATUS, 32'h2, 32'h3);
+    end
+    finish_run();
+  endtask
+
+  // Watchdog
+  initial begin
+    #200us;
+    $display("BENCH FAIL: watchdog expired at cycle %0d", core_cycle);
+    $finish;
+  end
+
+  // Test selection
+  initial begin
+    $timeformat(-9, 1, " ns", 10);
+    store = new();
+    decoder = new(store, 0);
+    stream_check = new();
+    foreach (pool[index]) pool[index] = random_address();
+    last_target = random_address();
+    time_count = {$urandom, $urandom} >> 8;
+    ts_gray = time_count ^ (time_count >> 1);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    progress($sformatf("clk_core period %0.3f ns", period_ns));
+    case (test_name)
+      "workload": run_workload();
+      "stall": run_stall();
+      "sync": run_sync();
+      "config": run_config();
+      "reset_core": run_reset_core();
+      "reset_trc": run_reset_trc();
+      "reset_dbg": run_reset_dbg();
+      "reset_min": run_reset_min();
+      "error": run_error();
+      "counts": run_counts();
+      "poweron": run_poweron();
+      "random": run_random();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    progress($sformatf("done at cycle %0d, %0d beats, %0d accepted branches", core_cycle, beats_taken, accepted_lanes));
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  end
+
+endmodule
