@@ -472,6 +472,8 @@ class branch_checker;
   int period_values[$];
   longint close_cycles[$];
   int periodic_checked;
+  int double_closes;
+  longint last_close_cycle;
   string context_name;
 
   function new();
@@ -489,6 +491,8 @@ class branch_checker;
     cuts = 0;
     segments_since_sync = 0;
     periodic_checked = 0;
+    double_closes = 0;
+    last_close_cycle = -1;
   endfunction
 
   // Record a disable issued by the bench and a SYNC_PERIOD value
@@ -845,6 +849,8 @@ class branch_checker;
           else begin
             position += item.length;
             segments_since_sync++;
+            if (lanes[position - 1].cycle == last_close_cycle) double_closes++;
+            last_close_cycle = lanes[position - 1].cycle;
             close_cycles.push_back(lanes[position - 1].cycle);
           end
           if (item.kind == EV_DRAIN && (index + 1 >= events.size() || events[index + 1].kind != EV_END)) begin

@@ -593,6 +593,7 @@ module trenc_tb;
   // than ways and inserts, hits and pending inserts meet in one set
   logic [47:0] dict_pools[16][12];
   int dict_block = 0;
+  bit dict_single = 0;
 
   function automatic logic [6:0] four_branch_set(logic [47:0] start);
     return fold7({fold10(start), 6'd3, 44'd0, 4'b0000});
@@ -614,7 +615,7 @@ module trenc_tb;
   function automatic group_t dict_group();
     group_t group;
     group = idle_group();
-    for (int lane = 0; lane < 3; lane++) set_lane(group, lane, 2'd0, 1'($urandom), random_address());
+    for (int lane = 0; lane < 3; lane++) set_lane(group, lane, 2'd0, dict_single ? 1'b0 : 1'($urandom), random_address());
     set_lane(group, 3, 2'd2, 1'b1, dict_pools[dict_block][$urandom_range(11)]);
     return group;
   endfunction
@@ -978,7 +979,8 @@ module trenc_tb;
     progress($sformatf("decoding %0d beats: %0d events", store.data.size(), decoder.events.size()));
     stream_check.run(decoder.events, store);
     failures += stream_check.failures;
-    progress($sformatf("%0d periodic syncs checked against SYNC_PERIOD", stream_check.periodic_checked));
+    progress($sformatf("%0d periodic syncs checked against SYNC_PERIOD, %0d segments closed second in their cycle",
+                       stream_check.periodic_checked, stream_check.double_closes));
     progress($sformatf("%0d syncs, %0d index, %0d literal, %0d drain, %0d end, %0d cut packets, %0d lanes logged",
                        stream_check.syncs, stream_check.hits, stream_check.literals, stream_check.drains, stream_check.ends, stream_check.cuts,
                        stream_check.lanes.size()));
@@ -1128,6 +1130,24 @@ module trenc_tb;
       ready_mode = READY_ALWAYS;
       cycles(300);
     end
+    progress("funnel stopped with a segment and a sync marker in every group, SYNC_PERIOD 1");
+    set_sync_period(1);
+    core_mode = CORE_LOOP;
+    repeat (2) begin
+      ready_mode = READY_NEVER;
+      cycles(700);
+      ready_mode = READY_RANDOM;
+      ready_percent = 50;
+      cycles(400);
+    end
+    progress("funnel stopped with two closes in some groups, SYNC_PERIOD 2");
+    set_sync_period(2);
+    loop48_new();
+    core_mode = CORE_LOOP48;
+    ready_mode = READY_NEVER;
+    cycles(700);
+    set_sync_period(256);
+
     progress("random traffic with random back-pressure");
     core_mode = CORE_RANDOM;
     ready_mode = READY_RANDOM;
@@ -1161,7 +1181,7 @@ module trenc_tb;
     ready_percent = 60;
     cycles(800);
     ready_mode = READY_ALWAYS;
-    for (int period = 1; period <= 4; period++) begin
+    for (int period = 0; period <= 4; period++) begin
       progress($sformatf("48-branch segments closing alone or together with an indirect branch, SYNC_PERIOD %0d",
                          period));
       set_sync_period(period);
@@ -1811,32 +1831,13 @@ module trenc_tb;
 
   // Run 12: random mix
   task automatic run_random();
-    core_mode_t modes[7] = '{CORE_RANDOM, CORE_RANDOM, CORE_LOOP, CORE_COUNTS, CORE_LITERAL, CORE_LOOP5, CORE_DICT};
+    core_mode_t modes[6] = '{CORE_RANDOM, CORE_RANDOM, CORE_LOOP, CORE_COUNTS, CORE_LITERAL, CORE_LOOP5};
+    int single_periods[3] = '{9, 5, 2};
     power_up();
-    set_sync_period(0);
-    enable_trace();
-    dict_fill();
-    progress("more entries than ways in each block of eight sets, every block twice, SYNC_PERIOD 0");
-    ready_mode = READY_ALWAYS;
-    for (int pass = 0; pass < 2; pass++) begin
-      for (int block = 0; block < 16; block++) begin
-        dict_block = pass == 0 ? block : (block * 5 + 3) % 16;
-        core_mode = CORE_DICT;
-        cycles(100);
-      end
-    end
-    progress("the same with SYNC_PERIOD 3 and random back-pressure");
-    set_sync_period(3);
-    ready_mode = READY_RANDOM;
-    ready_percent = 80;
-    for (int block = 0; block < 16; block++) begin
-      dict_block = block;
-      cycles(60);
-    end
-
     set_sync_period($urandom_range(8, 40));
+    enable_trace();
     for (int phase = 0; phase < 12; phase++) begin
-      core_mode = modes[$urandom_range(6)];
+      core_mode = modes[$urandom_range(5)];
       case ($urandom_range(3))
         0: ready_mode = READY_ALWAYS;
         1: begin
@@ -1858,6 +1859,40 @@ module trenc_tb;
       if (phase == 8) set_sync_period($urandom_range(0, 12));
       expect_read(REG_STATUS, 32'h2, 32'h3);
     end
+
+    progress("more entries than ways in each block of eight sets, every block twice, SYNC_PERIOD 0");
+    set_sync_period(0);
+    dict_fill();
+    ready_mode = READY_ALWAYS;
+    core_mode = CORE_DICT;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int block = 0; block < 16; block++) begin
+        dict_block = pass == 0 ? block : (block * 5 + 3) % 16;
+        cycles(100);
+      end
+    end
+    progress("the same with SYNC_PERIOD 3 and random back-pressure");
+    set_sync_period(3);
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    for (int block = 0; block < 16; block++) begin
+      dict_block = block;
+      cycles(60);
+    end
+
+    // Twelve entries of one set: after each flush the ways still hold the
+    // entries that the next segments repeat, so only the valid bits decide
+    progress("twelve entries of one set with SYNC_PERIOD 9, 5 and 2");
+    ready_mode = READY_ALWAYS;
+    dict_single = 1;
+    foreach (single_periods[index]) begin
+      set_sync_period(single_periods[index]);
+      for (int block = 0; block < 4; block++) begin
+        dict_block = block;
+        cycles(150);
+      end
+    end
+    dict_single = 0;
     finish_run();
   endtask
 
