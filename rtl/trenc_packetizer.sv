@@ -250,15 +250,7 @@ module trenc_packetizer #(
   assign end_now = ~buf_hold_trc & ~fifo_full & sync_prefix & ~beat_ready & (fill_q != 8'd0);
   assign end_code = {64'd0, 4'b1110} << fill_q[5:0];
 
-  always_comb begin
-    if (~emit_bits) begin
-      residue = fill_q;
-    end else if (beat_ready) begin
-      residue = fill_q - 8'd64;
-    end else begin
-      residue = 8'd0;
-    end
-  end
+  assign residue = emit_bits ? fill_q - 8'd64 : fill_q;
 
 
   // Take one or both packets while less than a beat is left
