@@ -8,10 +8,7 @@ changed before design work went on. The fixes are part of
 *Towanda-TRENC Specification*. A run named "bench run NAME" is the testbench
 run ``+test=NAME`` (``make bench TEST=NAME``), and a run named "run NAME" has
 its record in ``runs/``. The table names the run that is meant to show each
-case. It does not report results, which are kept in the README. In the latest
-bench result, every run except counts fails, mainly because the testbench's
-decoder predates the END code that now goes ahead of a sync, so no bench run
-named here shows its case yet.
+case. It does not report results, which are kept in the README.
 
 Findings on the plan
 ====================
