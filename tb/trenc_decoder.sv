@@ -474,6 +474,7 @@ class branch_checker;
   int periodic_checked;
   int double_closes;
   longint last_close_cycle;
+  bit boundary_sync;
   string context_name;
 
   function new();
@@ -493,6 +494,7 @@ class branch_checker;
     periodic_checked = 0;
     double_closes = 0;
     last_close_cycle = -1;
+    boundary_sync = 0;
   endfunction
 
   // Record a disable issued by the bench and a SYNC_PERIOD value
@@ -682,6 +684,7 @@ class branch_checker;
       check_periodic(item);
       segments_since_sync = 0;
       close_cycles.delete();
+      boundary_sync = 1;
       sync_forms.push_back(2);
       sync_reasons.push_back(item.reason);
       anchor_cycles.push_back(-1);
@@ -799,6 +802,7 @@ class branch_checker;
     end
     segments_since_sync = 0;
     close_cycles.delete();
+    boundary_sync = form == 1;
     sync_forms.push_back(form);
     sync_reasons.push_back(item.reason);
     anchor_cycles.push_back(form == 0 ? int'(lanes[start - 1].cycle) : -1);
@@ -849,10 +853,17 @@ class branch_checker;
           else begin
             position += item.length;
             segments_since_sync++;
+
+            // The queue takes two entries a cycle, so no marker goes between two closes of one cycle
+            if (boundary_sync && item.kind != EV_DRAIN && lanes[position - 1].cycle == last_close_cycle) begin
+              fail($sformatf("sync ahead of %s at beat %0d splits the two segments closed in cycle %0d",
+                             item.describe(), item.beat, last_close_cycle));
+            end
             if (lanes[position - 1].cycle == last_close_cycle) double_closes++;
             last_close_cycle = lanes[position - 1].cycle;
             close_cycles.push_back(lanes[position - 1].cycle);
           end
+          boundary_sync = 0;
           if (item.kind == EV_DRAIN && (index + 1 >= events.size() || events[index + 1].kind != EV_END)) begin
             fail($sformatf("DRAIN_LIT at beat %0d is not followed by END", item.beat));
           end

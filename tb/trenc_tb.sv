@@ -654,15 +654,103 @@ module trenc_tb;
     return group;
   endfunction
 
+  // Double closes: 48-branch segments whose set index has bit 1 set, each
+  // closing either alone or in one group with the short segment after it
+  logic [47:0] double_start = '0;
+  logic [47:0] double_bits[16];
+  logic [47:0] double_after[16];
+
+  function automatic void double_fill();
+    logic [47:0] bits;
+    logic [6:0] set;
+    double_start = random_address();
+    foreach (double_bits[index]) begin
+      do begin
+        bits = {$urandom, $urandom};
+        set = fold7({fold10(double_start), 6'd47, bits});
+      end while (!set[1]);
+      double_bits[index] = bits;
+      double_after[index] = random_address();
+    end
+  endfunction
+
+  task automatic queue_double_unit(int entry, bit together, int short_length, int idle_percent);
+    group_t group;
+    logic [1:0] kind;
+    logic [47:0] target;
+    int lane_count;
+    int last_lane;
+    int group_size;
+    int lane;
+    int first;
+    lane_count = 48 + short_length;
+    last_lane = together ? $urandom_range(3 - short_length, 0) : 3;
+    first = together ? (47 - last_lane) % 4 : $urandom_range(4, 1);
+    group = idle_group();
+    lane = 0;
+    group_size = first == 0 ? 4 : first;
+    for (int index = 0; index < lane_count; index++) begin
+      if (index < 47) begin
+        kind = 2'd0;
+        target = double_start + 48'(16 * index + 16);
+      end
+      else if (index == 47) begin
+        kind = 2'd0;
+        target = double_after[entry];
+      end
+      else if (index < lane_count - 1) begin
+        kind = 2'd0;
+        target = double_after[entry] + 48'(16 * index);
+      end
+      else begin
+        kind = 2'd2;
+        target = double_start;
+      end
+      set_lane(group, lane, kind, index < 48 ? double_bits[entry][index] : 1'b1, target);
+      lane++;
+
+      // Close the group at its size, and the 48th branch alone unless together
+      if (lane == group_size || index == lane_count - 1 || (index == 47 && !together)) begin
+        group_queue.push_back(group);
+        if ($urandom_range(99) < idle_percent) group_queue.push_back(idle_group());
+        group = idle_group();
+        lane = 0;
+        group_size = 4;
+      end
+    end
+  endtask
+
+  task automatic run_double_units(int units, int idle_percent);
+    group_t group;
+    longint stalls_before;
+    longint start_cycle;
+    longint groups_before;
+    groups_before = presented_groups;
+    stalls_before = stall_cycles;
+    start_cycle = core_cycle;
+    group = idle_group();
+    set_lane(group, 0, 2'd2, 1'b1, double_start);
+    group_queue.push_back(group);
+    for (int unit = 0; unit < units; unit++) begin
+      queue_double_unit($urandom_range(15), $urandom_range(1), $urandom_range(3, 1), idle_percent);
+      while (group_queue.size() > 40) cycles(1);
+    end
+    wait_queue_empty();
+    progress($sformatf("%0d units in %0d cycles, %0d groups presented, rt_stall_req high in %0d", units,
+                       core_cycle - start_cycle, presented_groups - groups_before, stall_cycles - stalls_before));
+  endtask
+
   function automatic group_t next_group();
     group_t group;
     case (core_mode)
       CORE_QUEUE: begin
         // Take the head in two statements: Verilator folds an if/else around
         // pop_front() into one expression that evaluates both sides, and a
-        // pop that empties the queue then returns the idle group instead
+        // pop that empties the queue then returns the idle group instead. The
+        // same folding calls this function in stalled cycles too, so test the
+        // stall here as well to keep queued groups from being dropped
         group = idle_group();
-        if (group_queue.size() > 0) begin
+        if (group_queue.size() > 0 && !stall_before) begin
           group = group_queue[0];
           group_queue.delete(0);
         end
@@ -677,7 +765,7 @@ module trenc_tb;
       CORE_DICT: group = dict_group();
       CORE_LOOP48: group = loop48_group();
       CORE_FILE: begin
-        if (file_index < file_groups.size()) begin
+        if (file_index < file_groups.size() && !stall_before) begin
           group = file_groups[file_index];
           file_index++;
         end
@@ -1065,6 +1153,7 @@ module trenc_tb;
     longint start_edges;
     longint start_beats;
     real rate;
+    int long_gaps;
     power_up();
     set_sync_period(0);
     enable_trace();
@@ -1099,7 +1188,20 @@ module trenc_tb;
     progress("loop with periodic syncs every 256 segments");
     core_mode = CORE_LOOP;
     cycles(1500);
+
+    // Count past bit 14 of the periodic counter from an anchor
+    progress("loop from an enable with SYNC_PERIOD 16390");
+    core_mode = CORE_IDLE;
+    set_sync_period(16390);
+    disable_trace();
+    enable_trace();
+    core_mode = CORE_LOOP;
+    cycles(16390 + 400);
     finish_run();
+    long_gaps = 0;
+    foreach (stream_check.periodic_gaps[index]) if (stream_check.periodic_gaps[index] == 16390) long_gaps++;
+    progress($sformatf("%0d periodic syncs after 16390 segments", long_gaps));
+    if (long_gaps != 1) bench_fail($sformatf("%0d periodic syncs after 16390 segments, expected 1", long_gaps));
   endtask
 
   // Run 2: long funnel back-pressure
@@ -1189,6 +1291,23 @@ module trenc_tb;
       core_mode = CORE_LOOP48;
       cycles(500);
     end
+
+    progress("48-branch segments with set bit 1, closing alone or together with the next segment, SYNC_PERIOD 0");
+    set_sync_period(0);
+    double_fill();
+    core_mode = CORE_QUEUE;
+    run_double_units(150, 0);
+    progress("the same behind a full buffer, so that both closes of a group wait in the queue");
+    fill_buffer(256);
+    ready_mode = READY_RANDOM;
+    ready_percent = 5;
+    run_double_units(100, 0);
+    ready_mode = READY_ALWAYS;
+    for (int period = 1; period <= 6; period++) begin
+      progress($sformatf("the same with idle groups, SYNC_PERIOD %0d", period));
+      set_sync_period(period);
+      run_double_units(25, 20);
+    end
     finish_run();
     foreach (stream_check.periodic_gaps[index]) gaps[stream_check.periodic_gaps[index]]++;
     foreach (gaps[gap]) progress($sformatf("%0d periodic syncs after %0d segments", gaps[gap], gap));
@@ -1196,6 +1315,70 @@ module trenc_tb;
     if (stream_check.periodic_checked < 100) begin
       bench_fail($sformatf("only %0d periodic syncs checked against SYNC_PERIOD", stream_check.periodic_checked));
     end
+  endtask
+
+  // Flush with a full set: the bench follows the ways and pointer of one set
+  // so that the entries of ways 6 and 7 come back right after each sync
+  task automatic run_flush_repeats(int block, int period, int periods);
+    group_t group;
+    int ways[8];
+    bit valid[8];
+    int pointer;
+    int flushed[8];
+    int recent[$];
+    int count;
+    int choice;
+    int hit;
+    int missing[$];
+    foreach (valid[way]) valid[way] = 0;
+    foreach (flushed[way]) flushed[way] = -1;
+    pointer = 0;
+    set_sync_period(period);
+    disable_trace();
+    enable_trace();
+
+    // Anchor group: its three-branch segment counts towards the first sync
+    group = idle_group();
+    for (int lane = 0; lane < 3; lane++) set_lane(group, lane, 2'd0, 1'b0, random_address());
+    choice = $urandom_range(11);
+    set_lane(group, 3, 2'd2, 1'b1, dict_pools[block][choice]);
+    group_queue.push_back(group);
+    count = 1;
+    for (int step = 0; step < period * periods; step++) begin
+      // Account the segment that starts at choice, then pick the next start
+      hit = -1;
+      foreach (ways[way]) if (valid[way] && ways[way] == choice) hit = way;
+      if (hit < 0) begin
+        ways[pointer] = choice;
+        valid[pointer] = 1;
+        pointer = (pointer + 1) % 8;
+      end
+      recent.push_back(choice);
+      if (recent.size() > 3) recent.delete(0);
+      count++;
+      if (count == period) begin
+        foreach (ways[way]) flushed[way] = valid[way] ? ways[way] : -1;
+        foreach (valid[way]) valid[way] = 0;
+        pointer = 0;
+        count = 0;
+        recent.delete();
+      end
+      missing.delete();
+      for (int slot = 0; slot < 12; slot++) begin
+        hit = 0;
+        foreach (ways[way]) if (valid[way] && ways[way] == slot) hit = 1;
+        if (!hit) missing.push_back(slot);
+      end
+      if (count < 3 && $urandom_range(2) < 2) choice = flushed[$urandom_range(7, 6)];
+      else if ($urandom_range(3) == 0) choice = recent.size() > 0 ? recent[$urandom_range(recent.size() - 1)] : -1;
+      else choice = missing.size() > 0 ? missing[$urandom_range(missing.size() - 1)] : -1;
+      if (choice < 0) choice = $urandom_range(11);
+      group = idle_group();
+      for (int lane = 0; lane < 3; lane++) set_lane(group, lane, 2'd0, 1'b0, random_address());
+      set_lane(group, 3, 2'd2, 1'b1, dict_pools[block][choice]);
+      group_queue.push_back(group);
+    end
+    wait_queue_empty();
   endtask
 
   // Run 4: registers, responses, enable and disable
@@ -1893,6 +2076,12 @@ module trenc_tb;
       end
     end
     dict_single = 0;
+
+    progress("sets filled to six or more ways, entries of ways 6 and 7 repeated right after each sync");
+    core_mode = CORE_QUEUE;
+    foreach (single_periods[index]) begin
+      run_flush_repeats(index * 5 + 1, single_periods[index] + 7, 24);
+    end
     finish_run();
   endtask
 
