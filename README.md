@@ -30,15 +30,23 @@ bench results from the commit that carries this file; each names its run.
 | SLVT at most 25% of cells | 6.0% | place-02 | met at placement |
 | utilization 54%, about 1.5:1 | 54.2%, 160.92 x 107.19 um core | place-02 | met |
 | central column and channels | 50.5% column, 28.7 to 49.3% channels | place-02 | reported |
-| four branches a cycle sustained | `FIGURE retire_branches_per_cycle 4.000` | bench run workload | see bench state |
-| one beat a trace cycle when saturated | `FIGURE trace_beats_per_cycle 1.000` | bench run workload | see bench state |
+| four branches a cycle sustained | `FIGURE retire_branches_per_cycle 4.000` | bench run workload | met |
+| one beat a trace cycle when saturated | `FIGURE trace_beats_per_cycle 1.000` | bench run workload | met |
+| testbench, twelve runs under 40 s | all twelve pass, about 1.5 s together | `make bench`, `signoff --only bench` | met |
+| mutants: 85% of 30, 70% of 20 in control | 23 of 30 (77%), 17 of 20 (85%) | `signoff --only mutants` | open |
 | insertion delay, skew, IR drop, DRC, LVS | not run | | open |
 
 The output FIFO depth is 16, the smallest the architecture allows, because the block heads for
 about 52,000 cells with hold buffers. The segment queue is 13,062 cells against an estimate of
 6,000. Nothing was padded or cut to reach a size.
 
-Open items are listed in `signoff/pending`. The runs are recorded in `runs/runs.rst`.
+Closed: the specification and interface, the design review table, the models, the RTL of every
+unit, the testbench (all runs pass, with the design review's R1 to R8 and the second review's
+cases each tested), constraints for both modes and the flow through global placement at the
+specification's clocks. Open: the mutant bar (seven survivors over all modules, listed in `signoff/pending`),
+hold, the clock tree, routing, scan stitching and the scan shift simulation (R9), GDS and every
+layout check. Open items are listed in `signoff/pending`. The runs are recorded in
+`runs/runs.rst`.
 
 ## Layout of the repository
 
