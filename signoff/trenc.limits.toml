@@ -104,3 +104,8 @@ min = 4.0
 [[goal]]
 figure = "bench_trace_beats_per_cycle"
 min = 1.0
+
+# die outline at RTL freeze: 163.066 x 109.484 um from 54% utilization at about 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 17854
