@@ -787,12 +787,24 @@ Registers.
 Floorplan
 =========
 
-The data flows from north to south through three bands. The core is 160.92
-by 107.19 um (1.50:1), with its long edge north, facing the core. The retire
-port, ``clk_core``, ``div_phase`` and ``rst_core_n`` are placed on the north
-edge, and the trace bus and debug link on the south edge, either side of the
-buffer macros. The timestamp enters on the east edge and the scan ports on the
-west edge, both in the south band.
+The data flows from north to south through three bands. The die is 163.066
+by 109.484 um and the core 160.866 by 107.19 um (1.50:1), with its long edge
+north, facing the core. The outline was fixed at RTL freeze, where 54%
+utilization of the scan netlist gave it, and the flow takes it as written
+figures, so a netlist change does not move it. The retire port, ``clk_core``,
+``div_phase`` and ``rst_core_n`` are placed on the north edge, and the trace bus
+and debug link on the south edge, either side of the buffer macros. The
+timestamp enters on the east edge and the scan ports on the west edge, both in
+the south band.
+
+The retire port is one pin group centred on the north edge, over the path
+builder and the central column. Lanes 0 to 3 run from west to east, and each
+lane's pins stay together in the order ``rt_valid``, ``rt_type`` (low bit
+first), ``rt_taken`` and ``rt_target`` (bit 0 first). ``rt_stall_req``,
+``div_phase``, ``clk_core`` and ``rst_core_n`` sit between lanes 1 and 2, with
+``clk_core`` on the centre track. The pins are on M5, every eighth M5 track
+(0.384 um), with four pitches between groups. A pin that would land on a power
+strap moves one track east or west, away from the centre.
 
 .. list-table::
    :header-rows: 1
@@ -836,10 +848,10 @@ utilization of the central column and of each channel as well as of the core
 (see `Area and outline`_).
 
 The two divider clock gates sit near the root of the tree at the center of the
-core. The SRAM clock pins hang on the register tree, and clock nets use M5 and
-M6 with a non-default rule. The power grid has M1 and M2 followpins and M5 and
-M6 straps, with the SRAM M4 supply pins joined to M5 straps over each macro.
-Signals route on M7 and below.
+core. The SRAM clock pins hang on the register tree, and clock nets use M5 to
+M7, trunks with a non-default rule. The power grid has M1 and M2 followpins and
+M5 and M6 straps, with the SRAM M4 supply pins joined to two pairs of M5 straps
+over each macro (4.32 um pitch). Signals route on M7 and below.
 
 
 Sizes and margins
@@ -934,10 +946,14 @@ report, a review or a failing test, recorded in the run records.
      - 24 entries
      - 16 entries
 
-The flow derives the outline from the synthesized netlist. It scales the 54%
-utilization target by the area that the scan flop swap adds, and keeps the
-aspect ratio at 1.5:1, which gives 160.92 by 107.19 um. The dictionary row
-then sets the width of the central column (see `Floorplan`_).
+Up to the freeze the flow derived the outline from the synthesized netlist. It
+scaled the 54% utilization target by the area that the scan flop swap adds, and
+kept the aspect ratio at 1.5:1, which gave 160.92 by 107.19 um. Since the
+freeze the flow takes the die (0, 0 to 163.066, 109.484 um) and the core (1.08,
+1.08 to 161.946, 108.27 um) as fixed figures, and the locked limits hold the
+die area to 17,854 um2. Another outline would be a derivative with its own
+configuration. The dictionary row sets the width of the central column (see
+`Floorplan`_).
 
 Utilization after global placement, by region of the dictionary row:
 

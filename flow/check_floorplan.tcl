@@ -26,7 +26,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+foreach name {DIE_AREA CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![dict exists $settings $name]} {
     fail "flow/config.mk sets no $name"
@@ -43,19 +43,33 @@ if {$max_layer eq "M7" && $min_layer in {M1 M2}} {
   fail "signal layers $min_layer to $max_layer, not within M1 to M7"
 }
 
-# Check the outline settings and the core
+# Check the outline against its fixed settings
+set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_left [$core xMin]
 set core_right [$core xMax]
 set core_bottom [$core yMin]
 set core_top [$core yMax]
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+  set built [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($micron)}}]
+  set same 1
+  foreach value $built setting [dict get $settings $name] {
+    if {$setting eq "" || abs($value - $setting) > 0.001} {
+      set same 0
+    }
+  }
+  if {$same} {
+    pass "$name [dict get $settings $name]"
+  } else {
+    fail "$name is $built, the settings give [dict get $settings $name]"
+  }
+}
 set ratio [expr {double([$core dx]) / [$core dy]}]
-if {[dict get $settings CORE_UTILIZATION] == 54 && $ratio >= 1.4 && $ratio <= 1.6} {
-  pass [format "core %.2f x %.2f um (%.2f:1) from 54%% utilization" \
+if {$ratio >= 1.4 && $ratio <= 1.6} {
+  pass [format "core %.2f x %.2f um (%.2f:1)" \
     [expr {[$core dx] / $micron}] [expr {[$core dy] / $micron}] $ratio]
 } else {
-  fail [format "core %.2f:1 from %s%% utilization, not 1.5:1 from 54%%" $ratio \
-    [dict get $settings CORE_UTILIZATION]]
+  fail [format "core %.2f:1, not about 1.5:1" $ratio]
 }
 
 # Collect the macros and the placed cells
@@ -280,6 +294,39 @@ foreach term [$block getBTerms] {
 }
 if {$wrong == 0} {
   pass "$counted ports on their edges"
+}
+
+# Check the retire port's lane order, west to east
+set expected_order {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  lappend expected_order rt_valid\[$lane\] rt_type\[[expr {2 * $lane}]\] rt_type\[[expr {2 * $lane + 1}]\] \
+    rt_taken\[$lane\]
+  for {set bit [expr {48 * $lane}]} {$bit < 48 * ($lane + 1)} {incr bit} {
+    lappend expected_order rt_target\[$bit\]
+  }
+}
+set retire_pins {}
+foreach name $expected_order {
+  set term [$block findBTerm $name]
+  if {$term eq "NULL" || [llength [$term getBPins]] == 0} {
+    fail "retire port $name is missing or not placed"
+    continue
+  }
+  set box [[lindex [$term getBPins] 0] getBBox]
+  lappend retire_pins [list $name [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set found_order [lmap pin [lsort -integer -index 1 $retire_pins] {lindex $pin 0}]
+if {$found_order eq $expected_order} {
+  set west [expr {[lindex $retire_pins 0 1] / double($micron)}]
+  set east [expr {[lindex $retire_pins end 1] / double($micron)}]
+  pass [format "retire port in lane order from %.2f to %.2f um" $west $east]
+} else {
+  foreach expected $expected_order found $found_order {
+    if {$expected ne $found} {
+      fail "retire port out of lane order: $found where $expected belongs"
+      break
+    }
+  }
 }
 
 # Check that no two macros overlap

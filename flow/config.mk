@@ -25,15 +25,15 @@ export ADDER_MAP_FILE        =
 export SYNTH_ARGS            = -noabc
 
 # floorplan
-export CORE_UTILIZATION   = 54
-export CORE_ASPECT_RATIO  = 0.667
-export CORE_MARGIN        = 1.08
+# The outline was fixed at RTL freeze, where 54% utilization of the scan
+# netlist at 1.5:1 gave this die, so a netlist change cannot move it.
+export DIE_AREA           = 0 0 163.066 109.484
+export CORE_AREA          = 1.08 1.08 161.946 108.27
 export MACRO_ROWS_HALO_X  = 1.08
 export MACRO_ROWS_HALO_Y  = 1.08
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 
-export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/outline.tcl
 export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL          = $(PROJECT_DIR)/flow/taps.tcl

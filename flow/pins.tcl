@@ -23,14 +23,55 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Place the retire port, divider phase and core reset north, facing the core
-set north [get_ports {div_phase rst_core_n rt_valid[*] rt_type[*] rt_taken[*] rt_target[*] rt_stall_req}]
-set_io_pin_constraint -pin_names $north -region top:*
-
-# Place the core clock at the middle of the north edge, above the tree's root
-set middle [expr {$die_right / 2.0}]
-set_io_pin_constraint -pin_names [get_ports clk_core] \
-  -region [format "top:%.2f-%.2f" [expr {$middle - 1}] [expr {$middle + 1}]]
+# Place the retire port as a pin group centred on the north edge
+# Lanes run west to east, each lane's valid, type, taken and target pins
+# together, with clk_core on the centre track between lanes 1 and 2. Pins sit
+# every eighth M5 track, and a pin that would land on a power strap moves one
+# track east, so a parent can reach each one on M5.
+set track 0.048
+set pitch [expr {8 * $track}]
+set lane_gap [expr {4 * $pitch}]
+set die_top [expr {[$die yMax] / double($micron)}]
+set core_left [expr {[[$block getCoreArea] xMin] / double($micron)}]
+proc retire_lane {lane} {
+  set names [list rt_valid\[$lane\] rt_type\[[expr {2 * $lane}]\] rt_type\[[expr {2 * $lane + 1}]\] \
+    rt_taken\[$lane\]]
+  for {set bit [expr {48 * $lane}]} {$bit < 48 * ($lane + 1)} {incr bit} {
+    lappend names rt_target\[$bit\]
+  }
+  return $names
+}
+proc clear_of_straps {x direction} {
+  upvar track track core_left core_left
+  while {1} {
+    set offset [expr {fmod($x - $core_left - 0.3, 5.4)}]
+    if {$offset < 0} {
+      set offset [expr {$offset + 5.4}]
+    }
+    if {$offset > 0.44 && $offset < 5.34} {
+      return $x
+    }
+    set x [expr {$x + $direction * $track}]
+  }
+}
+proc place_north {names x direction} {
+  upvar track track pitch pitch die_top die_top core_left core_left
+  foreach name $names {
+    set x [clear_of_straps $x $direction]
+    place_pin -pin_name $name -layer M5 -location [list $x [expr {$die_top - 0.042}]] \
+      -pin_size {0.024 0.084} -force_to_die_boundary
+    set x [expr {$x + $direction * $pitch}]
+  }
+  return [expr {$x - $direction * $pitch}]
+}
+set centre [expr {0.012 + $track * round(($die_right / 2.0 - 0.012) / $track)}]
+set centre_pins {rt_stall_req div_phase clk_core rst_core_n}
+place_north $centre_pins [expr {$centre - 2 * $pitch}] 1
+set west_end [expr {$centre - 2 * $pitch - $lane_gap}]
+set west_end [place_north [lreverse [retire_lane 1]] $west_end -1]
+place_north [lreverse [retire_lane 0]] [expr {$west_end - $lane_gap}] -1
+set east_end [place_north [retire_lane 2] [expr {$centre + $pitch + $lane_gap}] 1]
+place_north [retire_lane 3] [expr {$east_end + $lane_gap}] 1
 
 # Place the trace bus south-west and the debug link south-east, either side of
 # the buffer macros

@@ -37,7 +37,7 @@ FLOW_SDC_MODES := $(CURDIR)/constraints/trenc_func.sdc
 config_section = awk '/^\# [a-z]+$$/ {part = $$2} $(1)' flow/config.mk
 STAMP_SYNTH = cat $(TRENC_RTL); $(call config_section,part == "" || part ~ /^(design|macros|synthesis)$$/); \
 	echo "$(SYNTH_DONT_USE)"
-STAMP_FLOORPLAN = cat flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
+STAMP_FLOORPLAN = cat flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
 	$(FLOW_SDC) $(FLOW_SDC_MODES); $(call config_section,part == "floorplan"); echo "$(FLOW_DONT_USE)"
 STAMP_PLACE = cat flow/pins.tcl flow/post_place.tcl flow/scan_stitch.tcl; $(call config_section,part == "placement")
 STAMP_CTS = cat flow/pre_cts.tcl flow/post_cts.tcl; $(call config_section,part == "cts")
