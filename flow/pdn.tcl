@@ -16,10 +16,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the register files' M4 supply pins to M5 straps over each macro, at a
-# pitch that puts several strap pairs on every 8.36 um wide macro
+# Join the register files' M4 supply pins to M5 straps over each macro
+# Two strap pairs on each 8.36 um wide macro keep the drop well inside its
+# limit and leave M5 tracks for clock nets that cross the dictionary row.
 define_pdn_grid -name register_files -voltage_domains CORE -macro \
   -cells fakeregfile_128x64 -orient {R0 MY} -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.68
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
