@@ -1,6 +1,20 @@
 # trenc constraints for the flow (ps, fF)
 
+set ::trenc_flow 1
 source $::env(PROJECT_DIR)/constraints/trenc_func.sdc
+
+# Bound the timestamp crossing and the scan paths by clock pair
+# The functional constraints bound them at the synchronizer inputs, the
+# capture registers' scan inputs and the lockup latches. The flow reads its
+# constraints before it replaces every flop by a scan flop and before the
+# lockups exist, and bounds on those pins would then bound nothing, or every
+# path from the clock. The pairs hold the same paths and no functional one.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ts] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_ts] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ts]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ts]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ts] -to [get_clocks clk_trc]
+set_false_path -hold -from [get_clocks clk_ts] -to [get_clocks clk_trc]
 
 # Free the scan enable for the flow
 # Each signed-off mode holds scan_en by case analysis (0 in func, 1 in shift),
@@ -18,9 +32,3 @@ set_false_path -from [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
 set_false_path -from [get_ports {ts_gray[*]}] -to [get_clocks clk_core]
-
-# Limit fanout for repair
-# Sign-off's extracted wires gave the far loads of an 80-pin select net 330 ps
-# of slew against 320, where the flow's estimate gave 255 ps. Nets of at most
-# 32 loads keep their wires short enough for the estimate to hold.
-set_max_fanout 32 [current_design]

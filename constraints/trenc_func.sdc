@@ -48,6 +48,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Limit fanout
+# Far loads of wider nets read more slew from extracted wires than the flow
+# estimates, so no net drives more than 32 pins, clock nets included.
+set_max_fanout 32 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # Retire port
@@ -95,17 +100,33 @@ set_input_delay {*}$timestamp_clock -min 0 [get_ports {ts_gray[*]}]
 # synchronizers, so no clock relation applies. The bound of one core period
 # keeps the bits' skew below one synchronizer sample, and hold is meaningless
 # across the unrelated clocks.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ts] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_ts] -to [get_clocks clk_core]
-
+#
 # One scan chain starts at the timestamp capture registers and leaves them for
 # the trace tree through a lockup latch. This mode never shifts, so the scan
-# input of the first capture register and the lockup's path into the trace
-# tree are bounded like crossings, by one core period, and hold does not apply.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ts]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ts]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ts] -to [get_clocks clk_trc]
-set_false_path -hold -from [get_clocks clk_ts] -to [get_clocks clk_trc]
+# input of the capture registers and the lockup's path into the trace tree are
+# bounded like crossings, by one core period, and hold does not apply. The
+# chain order puts the timestamp tree ahead of the trace tree, so the lockup
+# paths into clk_trc are those from the timestamp tree.
+#
+# The flow reads this file before it replaces every flop by a scan flop, which
+# would leave bounds on flop pins without pins, so it sets trenc_flow and
+# bounds the same clock pairs whole (see the flow's constraints).
+if {![info exists ::trenc_flow]} {
+  # Bound the timestamp synchronizer inputs
+  set timestamp_sync [get_pins u_timestamp.u_ts_sync.stage1_q*/D]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ts] -to $timestamp_sync
+  set_false_path -hold -from [get_clocks clk_ts] -to $timestamp_sync
+
+  # Bound the capture registers' scan input
+  set capture_scan_in [get_pins u_timestamp.capture_q*/SI]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $capture_scan_in
+  set_false_path -hold -from [get_clocks clk_core] -to $capture_scan_in
+
+  # Bound the lockups' paths into the trace tree
+  set lockups [get_cells scan_lockup_*]
+  set_max_delay $core_period -ignore_clock_latency -from $lockups -to [get_clocks clk_trc]
+  set_false_path -hold -from $lockups -to [get_clocks clk_trc]
+}
 
 # The pin resets are asynchronous and reach only their domains' two-flop
 # synchronizers. Each is bounded by one period of its own domain, and hold

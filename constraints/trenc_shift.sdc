@@ -43,6 +43,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Limit fanout as in functional mode
+set_max_fanout 32 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # Budget every port at half the scan period, the tester's ports and the

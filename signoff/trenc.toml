@@ -7,6 +7,9 @@ synth = "build/flow/results/asap7/trenc/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/trenc/base/6_final.odb"
 gds = "build/flow/results/asap7/trenc/base/6_final.gds"
 
+[timing]
+max_fanout = 32
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trenc_func.sdc"]
