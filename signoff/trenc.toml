@@ -60,6 +60,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after global placement"
 
+# a loop that closes one segment every cycle, with periodic syncs at the reset
+# configuration, is held to the specification's 256/257 of four
+[[goal]]
+figure = "bench_retire_branches_per_cycle_one_segment"
+min = 3.984
+
 [power]
 workload = "test=workload"
 

@@ -21,6 +21,7 @@ module trenc_tb;
     CORE_QUEUE,
     CORE_LOOP,
     CORE_LOOP5,
+    CORE_RETURN5,
     CORE_RANDOM,
     CORE_LITERAL,
     CORE_LONG,
@@ -138,6 +139,7 @@ module trenc_tb;
   logic [47:0] pool[8];
   logic [47:0] last_target = '0;
   bit time_hold = 0;
+  bit time_stopped = 0;
   logic [63:0] time_count = '0;
 
   // Monitor results
@@ -199,6 +201,7 @@ module trenc_tb;
   initial begin
     #3.7;
     forever begin
+      wait (!time_stopped);
       clk_ts = 1'b1;
       #1.0;
       if (!time_hold) begin
@@ -528,6 +531,20 @@ module trenc_tb;
     return group;
   endfunction
 
+  // Loop of four conditional branches and a return, a segment every five branches
+  function automatic group_t return5_group();
+    group_t group;
+    logic [3:0] outcomes;
+    outcomes = 4'b1011;
+    group = idle_group();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (loop_step == 4) set_lane(group, lane, 2'd2, 1'b1, 48'h0000_4000_0000);
+      else set_lane(group, lane, 2'd0, outcomes[loop_step], 48'h0000_4000_0000 + 48'(32 * loop_step + 32));
+      loop_step = (loop_step + 1) % 5;
+    end
+    return group;
+  endfunction
+
   // Random literal: four random outcomes closed by an indirect branch
   function automatic group_t literal_group();
     group_t group;
@@ -780,6 +797,7 @@ module trenc_tb;
       end
       CORE_LOOP: group = loop_group();
       CORE_LOOP5: group = loop5_group();
+      CORE_RETURN5: group = return5_group();
       CORE_RANDOM: group = random_group();
       CORE_LITERAL: group = literal_group();
       CORE_LONG: group = long_group();
@@ -1170,31 +1188,59 @@ module trenc_tb;
     if (group_queue.size() > 0) bench_fail("core model could not present its queued groups");
   endtask
 
-  // Run 1: sustained workload and the two figures
-  task automatic run_workload();
+  // Measure accepted branches per cycle
+  task automatic measure_branches(int window, output real rate);
     longint start_cycle;
     longint start_lanes;
+    longint start_stalls;
+    start_cycle = core_cycle;
+    start_lanes = accepted_lanes;
+    start_stalls = stall_cycles;
+    cycles(window);
+    rate = real'(accepted_lanes - start_lanes) / real'(core_cycle - start_cycle);
+    progress($sformatf("%0d branches accepted in %0d cycles, rt_stall_req high in %0d", accepted_lanes - start_lanes,
+                       core_cycle - start_cycle, stall_cycles - start_stalls));
+  endtask
+
+  // Run 1: sustained workload and its figures
+  task automatic run_workload();
     longint start_edges;
     longint start_beats;
     real rate;
     int long_gaps;
+    int saturated_gaps;
+    int saturated_beats;
+    int pattern_beats;
+    group_t group;
     power_up();
-    set_sync_period(0);
+    expect_read(REG_SYNC_PERIOD, 32'd256, '1);
     enable_trace();
-    progress("loop of three conditional branches and a return, four branches offered every cycle, SYNC_PERIOD 0");
     ready_mode = READY_ALWAYS;
-    core_mode = CORE_LOOP;
+
+    // Measure the main figure at the reset configuration. The loop asks 0.8
+    // segments and 0.003 syncs a cycle, so no branch may be held off.
+    progress("loop of four conditional branches and a return, four branches offered every cycle, SYNC_PERIOD 256");
+    loop_step = 0;
+    core_mode = CORE_RETURN5;
     cycles(300);
-    start_cycle = core_cycle;
-    start_lanes = accepted_lanes;
-    cycles(4000);
-    rate = real'(accepted_lanes - start_lanes) / real'(core_cycle - start_cycle);
-    progress($sformatf("%0d branches accepted in %0d cycles", accepted_lanes - start_lanes, core_cycle - start_cycle));
+    measure_branches(16384, rate);
     $display("FIGURE retire_branches_per_cycle %0.3f", rate);
-    if (rate < 3.999) bench_fail($sformatf("loop within the bus rate accepted only %0.3f branches a cycle", rate));
+    if (rate < 3.999) bench_fail($sformatf("loop within the sustained rate accepted %0.3f branches a cycle", rate));
+
+    // One segment a cycle asks 257 decisions in 256 cycles. The warm-up lets the
+    // queue and the buffer reach their steady state before the window opens.
+    progress("loop of three conditional branches and a return, one segment every cycle, SYNC_PERIOD 256");
+    core_mode = CORE_LOOP;
+    cycles(257 * 48);
+    measure_branches(257 * 16, rate);
+    // The sign-off configuration holds this figure to 256/257 of four as a goal.
+    $display("FIGURE retire_branches_per_cycle_one_segment %0.3f", rate);
+    if (rate > 4.0 * 256.0 / 257.0 + 4.0 / (257.0 * 16.0)) begin
+      bench_fail($sformatf("one segment a cycle with SYNC_PERIOD 256 accepted %0.4f branches a cycle, %s", rate,
+                           "above one decision a cycle"));
+    end
 
     progress("random literals every cycle, output saturated, funnel always ready");
-    set_sync_period(256);
     core_mode = CORE_LITERAL;
     cycles(800);
     start_edges = trace_edges;
@@ -1221,11 +1267,64 @@ module trenc_tb;
     enable_trace();
     core_mode = CORE_LOOP;
     cycles(16390 + 400);
+
+    // Count past 65,535 with periodic syncs off. The count saturates, so a
+    // SYNC_PERIOD of 65535 written while idle is due at once, at the idle boundary.
+    progress("loop from an enable with SYNC_PERIOD 0, past 65,535 segments");
+    core_mode = CORE_IDLE;
+    set_sync_period(0);
+    disable_trace();
+    enable_trace();
+    core_mode = CORE_LOOP;
+    cycles(300);
+    measure_branches(65536, rate);
+    $display("FIGURE retire_branches_per_cycle_no_sync %0.3f", rate);
+    if (rate < 3.999) bench_fail($sformatf("one segment a cycle, no periodic sync, accepted %0.3f", rate));
+
+    // Saturate in cycles with two closes as well
+    double_fill();
+    core_mode = CORE_QUEUE;
+    group = idle_group();
+    set_lane(group, 0, 2'd2, 1'b1, double_start);
+    group_queue.push_back(group);
+    repeat (3) queue_double_unit($urandom_range(15), 1, $urandom_range(3, 1), 0);
+    wait_queue_empty();
+    core_mode = CORE_IDLE;
+    cycles(40);
+    saturated_beats = store.data.size();
+    progress("SYNC_PERIOD 65535 written while idle");
+    set_sync_period(65535);
+    pattern_beats = 0;
+    for (int waited = 0; waited < 200 && pattern_beats < 2; waited++) begin
+      cycles(1);
+      pattern_beats = 0;
+      for (int index = saturated_beats; index < store.data.size(); index++) begin
+        pattern_beats = store.data[index] == '1 ? pattern_beats + 1 : 0;
+        if (pattern_beats == 2) break;
+      end
+    end
+    if (pattern_beats < 2) begin
+      bench_fail("no sync pattern sent while idle after SYNC_PERIOD 65535 was written to a count past 65,535");
+    end
+    core_mode = CORE_LOOP;
+    cycles(400);
     finish_run();
+
     long_gaps = 0;
-    foreach (stream_check.periodic_gaps[index]) if (stream_check.periodic_gaps[index] == 16390) long_gaps++;
-    progress($sformatf("%0d periodic syncs after 16390 segments", long_gaps));
+    saturated_gaps = 0;
+    foreach (stream_check.periodic_gaps[index]) begin
+      if (stream_check.periodic_gaps[index] == 16390) long_gaps++;
+      if (stream_check.periodic_gaps[index] > 65535) begin
+        saturated_gaps++;
+        progress($sformatf("periodic sync after %0d segments", stream_check.periodic_gaps[index]));
+      end
+    end
+    progress($sformatf("%0d periodic syncs after 16390 segments, %0d after more than 65,535", long_gaps,
+                       saturated_gaps));
     if (long_gaps != 1) bench_fail($sformatf("%0d periodic syncs after 16390 segments, expected 1", long_gaps));
+    if (saturated_gaps != 1) begin
+      bench_fail($sformatf("%0d periodic syncs after more than 65,535 segments, expected 1", saturated_gaps));
+    end
   endtask
 
   // Run 2: long funnel back-pressure
@@ -2095,12 +2194,45 @@ module trenc_tb;
     progress($sformatf("%0d beats equal to the reference model", compared));
   endtask
 
+  // Run scan capture cycles with every reset held. In test mode the timestamp
+  // capture register is clocked by clk_core, so it keeps the ts_gray value of
+  // the last clk_core edge before test_mode falls. clk_ts stays stopped until
+  // the first syncs have been checked.
+  task automatic capture_in_test_mode(output logic [63:0] captured);
+    time_stopped = 1;
+    #(20.0);
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    progress($sformatf("test_mode high, clk_ts stopped at count %h, ts_gray advanced at every clk_core edge",
+                       time_count));
+    repeat (6) begin
+      @(posedge clk_core);
+      #(drive_ns);
+      time_count = time_count + 64'd1;
+      ts_gray = time_count ^ (time_count >> 1);
+    end
+    captured = time_count;
+    @(posedge clk_core);
+    @(negedge clk_core);
+    test_mode = 1'b0;
+
+    // Move the port on, so that only the capture register holds the value
+    #(drive_ns);
+    time_count = time_count + 64'd1;
+    ts_gray = time_count ^ (time_count >> 1);
+    progress($sformatf("test_mode low, count %h taken at the last clk_core edge", captured));
+  endtask
+
   // Run 11: power-on in every order of reset release
   task automatic run_poweron();
     int orders[6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
     loss_t loss;
     longint assert_cycle;
-    cycles(30);
+    logic [63:0] captured;
+    int test_mode_syncs;
+    cycles(8);
+    capture_in_test_mode(captured);
+    cycles(24);
     for (int scenario = 0; scenario < 12; scenario++) begin
       int order;
       int parity;
@@ -2153,6 +2285,23 @@ module trenc_tb;
       ready_mode = READY_RANDOM;
       ready_percent = 60;
       cycles(250);
+
+      // Check the syncs sent while clk_ts is stopped
+      if (scenario == 0) begin
+        test_mode_syncs = 0;
+        foreach (decoder.events[index]) begin
+          if (decoder.events[index].kind == EV_SYNC) begin
+            test_mode_syncs++;
+            if (decoder.events[index].timestamp != captured) begin
+              bench_fail($sformatf("sync at beat %0d carries timestamp %h with clk_ts stopped, test mode captured %h",
+                                   decoder.events[index].beat, decoder.events[index].timestamp, captured));
+            end
+          end
+        end
+        progress($sformatf("%0d syncs checked against the count captured in test mode", test_mode_syncs));
+        if (test_mode_syncs == 0) bench_fail("no sync decoded after power-on to show the count captured in test mode");
+        time_stopped = 0;
+      end
       core_mode = CORE_IDLE;
       cycles(10);
       disable_trace();
