@@ -74,3 +74,41 @@ workload = "test=workload"
 module = "trenc_packetizer"
 text = ["default: begin"]
 reason = "every record that stage 7 writes carries kind 0 to 4 (HIT, MISS, DRAIN_LIT, END, SYNC), and the packetizer reads only written records, so the default arm for kinds 5 to 7 is reached by no input"
+
+# own checks on damaged copies of built files
+[[fault]]
+name = "scan_chain_skips_flop"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/skip_scan_flop.tcl"
+command = "make scan-flush SCAN_ODB=build/flow/results/asap7/trenc/base/6_final.odb"
+says = "scan flush: FAIL on chains [5]"
+needs = ["build/flow/results/asap7/trenc/base/6_final.odb"]
+
+[[fault]]
+name = "trace_reset_cut"
+build = "sh tests/faults/cut_trace_reset.sh"
+command = "make reset-x XSIM_NETLIST=build/handoff/trenc.v"
+says = "trc_valid is unknown in reset"
+needs = ["build/handoff/trenc.v"]
+
+[[fault]]
+name = "dictionary_way_rotated"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/rotate_dictionary_way.tcl"
+command = "make check-floorplan"
+says = "u_dictionary.u_way_3.u_macro is R180, not R0 or MY"
+needs = ["build/flow/results/asap7/trenc/base/3_3_place_gp.odb"]
+
+[[fault]]
+name = "stall_pin_on_south_edge"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/move_stall_pin.tcl"
+command = "make check-floorplan"
+says = "port rt_stall_req is on the south edge, not the north edge"
+needs = ["build/flow/results/asap7/trenc/base/3_3_place_gp.odb"]
+
+# The tree database is timed with placement estimates here. On the routed
+# database a swapped cell leaves its output net without extracted parasitics.
+[[fault]]
+name = "clock_branch_slowed"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/slow_clock_branch.tcl"
+command = "make clock-report CLOCK_DB=build/flow/results/asap7/trenc/base/4_cts.odb REPORT_DIR=build/faults/clock"
+says = "FAIL skew within clk_core"
+needs = ["build/flow/results/asap7/trenc/base/4_cts.odb"]
