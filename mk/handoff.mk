@@ -10,7 +10,7 @@ HANDOFF_WORK = $(HANDOFF_PATH)/work
 HANDOFF_OPENROAD = PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TRENC_DB=$(abspath $(FINAL_ODB)) \
 	openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
-.PHONY: handoff gds lef liberty netlist spef sdc handoff-final
+.PHONY: handoff gds lef liberty netlist spef sdc handoff-final readback
 
 handoff: gds lef liberty netlist spef sdc
 	@echo "handoff: views in $(HANDOFF_PATH)"
@@ -73,3 +73,24 @@ sdc: handoff-final spef
 		TRENC_OUTPUT=$(HANDOFF_PATH)/trenc_$$mode.sdc $(HANDOFF_OPENROAD) \
 			-log $(HANDOFF_WORK)/sdc_$$mode.log $(CURDIR)/flow/handoff_sdc.tcl || exit 1; \
 	done
+
+# Read the views back as a parent would, in one session a step and corner.
+# The model steps compare with the flat steps, so these run first.
+READBACK_DIR ?= $(CURDIR)/build/readback
+READBACK_SDC ?= $(CURDIR)/constraints/trenc_func.sdc
+READBACK_OPENROAD = PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HANDOFF_DIR=$(HANDOFF_PATH) \
+	READBACK_SDC=$(abspath $(READBACK_SDC)) \
+	openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+
+readback:
+	@mkdir -p $(READBACK_DIR)
+	@cd $(READBACK_DIR) && failed=; \
+	for run in lef flat:SS flat:FF model:SS model:FF sdc:func sdc:shift; do \
+		echo "readback: $$run"; \
+		log=$(READBACK_DIR)/$$(echo $$run | tr : _).log; \
+		READBACK_STEP=$${run%%:*} READBACK_OPTION=$${run#*:} $(READBACK_OPENROAD) \
+			$(CURDIR)/flow/readback.tcl > $$log 2>&1 || { failed="$$failed $$run"; tail -n 3 $$log; }; \
+		grep -h '^readback:' $$log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "readback: FAIL in$$failed"; exit 1; fi; \
+	echo "readback: PASS"
