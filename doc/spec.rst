@@ -802,8 +802,8 @@ builder and the central column. Lanes 0 to 3 run from west to east, and each
 lane's pins stay together in the order ``rt_valid``, ``rt_type`` (low bit
 first), ``rt_taken`` and ``rt_target`` (bit 0 first). ``rt_stall_req``,
 ``div_phase``, ``clk_core`` and ``rst_core_n`` sit between lanes 1 and 2, with
-``clk_core`` on the centre track. The pins are on M5, every eighth M5 track
-(0.384 um), with four pitches between groups. A pin that would land on a power
+``clk_core`` on the centre track. The pins are on M5, every fourth M5 track
+(0.192 um), with four pitches between groups. A pin that would land on a power
 strap moves one track east or west, away from the centre.
 
 .. list-table::
@@ -848,8 +848,8 @@ utilization of the central column and of each channel as well as of the core
 (see `Area and outline`_).
 
 The two divider clock gates sit near the root of the tree at the center of the
-core. The SRAM clock pins hang on the register tree, and clock nets use M5 to
-M7, trunks with a non-default rule. The power grid has M1 and M2 followpins and
+core. The SRAM clock pins hang on the register tree, and clock nets use M5 and
+M6, trunks with a non-default rule. The power grid has M1 and M2 followpins and
 M5 and M6 straps, with the SRAM M4 supply pins joined to two pairs of M5 straps
 over each macro (4.32 um pitch). Signals route on M7 and below.
 

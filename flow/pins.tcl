@@ -26,10 +26,10 @@ foreach inst [$block getInsts] {
 # Place the retire port as a pin group centred on the north edge
 # Lanes run west to east, each lane's valid, type, taken and target pins
 # together, with clk_core on the centre track between lanes 1 and 2. Pins sit
-# every eighth M5 track, and a pin that would land on a power strap moves one
+# every fourth M5 track, and a pin that would land on a power strap moves one
 # track east, so a parent can reach each one on M5.
 set track 0.048
-set pitch [expr {8 * $track}]
+set pitch [expr {4 * $track}]
 set lane_gap [expr {4 * $pitch}]
 set die_top [expr {[$die yMax] / double($micron)}]
 set core_left [expr {[[$block getCoreArea] xMin] / double($micron)}]
