@@ -86,6 +86,23 @@ foreach key {0,low 0,high 1,low 1,high} {
   incr position
 }
 
+# Keep cells out of the buffer channels' mouths
+# Records from the dictionary enter each channel past the top corners of the
+# buffer macros' pin edges. With cells placed up to those corners, global
+# routing left 4 tracks of overflow at one of them, so each corner gets a
+# placement blockage of 2.4 by 3 um on its channel side. It starts 1.5 um from
+# the macro, clear of the halo's end caps, which are fixed.
+foreach key {0,low 0,high 1,low 1,high} {
+  set box [[$block findInst [dict get $banks $key]] getBBox]
+  if {[string match *low $key]} {
+    set near_x [expr {[$box xMax] + round(1.5 * $micron)}]
+  } else {
+    set near_x [expr {[$box xMin] - round(3.9 * $micron)}]
+  }
+  odb::dbBlockage_create $block $near_x [expr {[$box yMax] - round(1.0 * $micron)}] \
+    [expr {$near_x + round(2.4 * $micron)}] [expr {[$box yMax] + round(2.0 * $micron)}]
+}
+
 # Report the result
 foreach name [concat [dict values $ways] [dict values $banks]] {
   set inst [$block findInst $name]
