@@ -750,6 +750,13 @@ one decision and 244 to 311 bits every ``SYNC_PERIOD`` segments. With
 cycles, so the sustained rate is 256/257 of four (3.98 branches a cycle) once
 the queue has filled.
 
+The design does not reach this rate yet. While it writes the END packet and
+the beats of a sync, the packetizer takes no record, and afterwards it takes at
+most two records per ``clk_trc`` cycle, which is the dictionary's own rate, so
+the backlog that each sync leaves never drains. The loop then runs at 3.86
+branches a cycle (run bench-01). Streams within the sustained-rate rule above
+run at four.
+
 The packetizer takes up to two records per ``clk_trc`` cycle and sustains one
 beat per ``clk_trc`` cycle while its output is saturated.
 

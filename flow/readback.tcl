@@ -239,7 +239,7 @@ if {$step eq "lef"} {
     }
     set lane [dict get {rt_valid 1 rt_type 2 rt_taken 1 rt_target 48 rt_stall_req 0} $name]
     if {$lane} {
-      lappend lanes [list [expr {$bit / $lane}] [lsearch {rt_valid rt_type rt_taken rt_target} $name]]
+      lappend lanes [list [expr {$bit / $lane}] [lsearch {rt_valid rt_type rt_taken rt_target} $name] $bit]
     }
   }
   set named [lmap run $runs {
@@ -254,7 +254,10 @@ if {$step eq "lef"} {
       incr changes
     }
   }
-  if {$lanes eq [lsort -integer -index 1 [lsort -integer -index 0 $lanes]] && $changes == 3} {
+  # Sort by bit, then bus, then lane, since lsort is stable and the last key
+  # sorted is the first in order.
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $lanes]]]
+  if {$lanes eq $ordered && $changes == 3} {
     puts "readback: retire order is the lane order, lanes 0 to 3 west to east"
   } else {
     miss "retire order is not the lane order, $changes lane changes west to east"
