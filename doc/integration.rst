@@ -4,30 +4,240 @@ Towanda-TRENC Integration Notes
 
 You place one ``trenc`` block beside each core of the cluster, with its north
 edge facing the core's commit stage and its south edge facing the cluster
-funnel. This note gives what you need to hook it up and to close timing and
-power around it. The ports and their behaviour are in *Towanda-TRENC Ports and
-Registers*, and the design in *Towanda-TRENC Specification*.
+funnel. The ports and their behaviour are in *Towanda-TRENC Ports and
+Registers*, and the design in *Towanda-TRENC Specification*. This note gives
+what you need to place the block, hook it up and close timing and power
+around it.
+
+Every figure names the run that made it. The pin positions come from run
+full-12, the block of the current flow. Run full-07 is the last block that was
+routed and signed off (SIGNOFF PASS), and where a clock, scan, power or timing
+figure names it, run full-12 did not give that figure in time. Run full-07
+placed the retire pins before they were grouped by lane, so its pin positions
+differ from the tables below.
+
+
+Outline and pins
+================
+
+The block is a rectangle of 163.066 x 109.484 um (17,853 um2) with its long
+edge north. Its core is 160.866 x 107.19 um, from (1.08, 1.08) um. Every signal
+pin is one rectangle on the outline, 0.024 x 0.084 um on M5 at the north and
+south edges and 0.084 x 0.024 um on M4 at the east and west edges. Positions
+are pin centres in um from the lower left corner: x on the north and south
+edges, y on the east and west edges.
+
+North edge
+----------
+
+The retire port is one pin group centred on the edge, over the path builder.
+Lanes 0 to 3 run from west to east. Within a lane the pins run west to east in
+the order ``rt_valid[i]``, ``rt_type[2i]``, ``rt_type[2i+1]``, ``rt_taken[i]``
+and ``rt_target[48i]`` to ``rt_target[48i+47]``. The centre group sits between
+lanes 1 and 2, with ``clk_core`` on the centre track. The pins are on every
+fourth M5 track (0.192 um), with four pitches (0.768 um) between groups. A pin
+that would fall on an M5 power strap moves by whole tracks away from the
+centre until it is clear, so a step can be up to 0.624 um there.
+
+.. list-table:: North edge, M5, run full-12
+   :header-rows: 1
+   :widths: 12 52 8 10 10 8
+
+   * - group
+     - pins, west to east
+     - count
+     - first x
+     - last x
+     - pitch
+   * - lane 0
+     - ``rt_valid[0]``, ``rt_type[0:1]``, ``rt_taken[0]``,
+       ``rt_target[0]`` to ``rt_target[47]``
+     - 52
+     - 58.380
+     - 68.988
+     - 0.192
+   * - lane 1
+     - ``rt_valid[1]``, ``rt_type[2:3]``, ``rt_taken[1]``,
+       ``rt_target[48]`` to ``rt_target[95]``
+     - 52
+     - 69.756
+     - 80.364
+     - 0.192
+   * - centre
+     - ``rt_stall_req``, ``div_phase``, ``clk_core`` (81.516),
+       ``rst_core_n``
+     - 4
+     - 81.132
+     - 81.708
+     - 0.192
+   * - lane 2
+     - ``rt_valid[2]``, ``rt_type[4:5]``, ``rt_taken[2]``,
+       ``rt_target[96]`` to ``rt_target[143]``
+     - 52
+     - 82.860
+     - 93.036
+     - 0.192
+   * - lane 3
+     - ``rt_valid[3]``, ``rt_type[6:7]``, ``rt_taken[3]``,
+       ``rt_target[144]`` to ``rt_target[191]``
+     - 52
+     - 93.804
+     - 104.460
+     - 0.192
+
+South edge
+----------
+
+The trace pins lie west of the buffer macros and the debug pins east of them,
+on adjacent M5 tracks. The placer orders the pins inside each group, and the
+abstract gives every position.
+
+.. list-table:: South edge, M5, run full-12
+   :header-rows: 1
+   :widths: 12 52 8 10 10 8
+
+   * - group
+     - pins, west to east
+     - count
+     - first x
+     - last x
+     - pitch
+   * - trace
+     - ``rst_trc_n``, ``trc_valid``, ``trc_ready``, then ``trc_data``
+       bits 9 to 6, 63 to 60, 5, 59 to 50, 4, 49 to 40, 3, 39 to 30, 2,
+       29 to 20, 1, 19 to 10 and 0
+     - 67
+     - 42.252
+     - 48.588
+     - 0.096
+   * - debug
+     - ``dbg_in_*``, ``dbg_out_*`` and ``rst_dbg_n`` as placed, with the
+       reserved ``dbg_in_data[16]`` to ``dbg_in_data[30]`` at the east end
+     - 69
+     - 114.348
+     - 120.876
+     - 0.096
+
+East and west edges
+-------------------
+
+Both side groups lie in the south band, below the dictionary macros, which
+start at y 45.648 um.
+
+.. list-table:: East and west edges, M4, run full-12
+   :header-rows: 1
+   :widths: 12 52 8 10 10 8
+
+   * - edge
+     - pins, south to north
+     - count
+     - first y
+     - last y
+     - pitch
+   * - east
+     - ``clk_ts``, then ``ts_gray`` as placed
+     - 65
+     - 32.172
+     - 43.596
+     - 0.096 or more
+   * - west
+     - ``scan_out`` bits 7, 2, 0, 11, 9, 6, 10, 8, 13, 12, 1, 4, 3, 5,
+       14 and 15
+     - 16
+     - 11.436
+     - 25.836
+     - 0.096 or more
+   * - west
+     - ``test_mode``
+     - 1
+     - 24.396
+     - 24.396
+     -
+   * - west
+     - ``scan_in`` bits 9 to 1, 15 to 10 and 0, then ``scan_en``
+     - 17
+     - 42.060
+     - 43.596
+     - 0.096
+
+Supply pins and blockages
+-------------------------
+
+``VDD`` and ``VSS`` are the block's top straps, each 20 horizontal M6
+rectangles 0.288 um wide, from x 1.080 to 161.946 um at a pitch of 5.4 um.
+The first ``VSS`` strap is centred at y 1.593 um and the first ``VDD`` strap
+at y 1.977 um. In run full-07 the abstract blocked the implant layers and M1 to M7 over
+the whole outline, so your signals cross the block on M8 and above, and your
+grid must reach the M6 straps through that M7 blockage.
 
 
 Clocks
 ======
 
-Drive ``clk_core`` (900 MHz) from the cluster's core clock on the north edge.
-The block makes ``clk_trc`` (2:1) and ``clk_dbg`` (4:1) itself with clock
-gates on ``clk_core``. Its trees are built to an insertion delay of at most
-350 ps on ``clk_core`` and 420 ps on the divided clocks, to match the core's
-tree, so you balance the cluster's core/2 and core/4 clocks at the funnel and
-the debug host to the same figures.
+Drive ``clk_core`` (900 MHz) from the cluster's core clock. The block makes
+``clk_trc`` (2:1) and ``clk_dbg`` (4:1) itself with clock gates on
+``clk_core``, and its trees are built to an insertion delay of at most 350 ps
+on ``clk_core`` and 420 ps on the divided clocks, to match the core's tree.
+``clk_ts`` (100 MHz) is asynchronous to the rest. Drive ``ts_gray`` from the
+SoC counter in Gray code, launched on ``clk_ts``.
+
+Divider phase
+-------------
 
 Drive ``div_phase`` from the cluster's clock divider, registered on the core
 clock. It must be high in the core cycle that ends at a common rising edge of
 the cluster's core/2 and core/4 clocks, once in every four cycles, from power
-on. The divided clocks then rise at exactly those edges, in any order of reset
-release. Do not change the phase while the trace or debug
-domain is out of reset.
+on. Take edge n as the ``clk_core`` edge that samples ``div_phase`` high. The
+block's ``clk_trc`` then rises at edges n+2, n+4 and every second edge after,
+and ``clk_dbg`` at n+4, n+8 and every fourth edge after, so they rise together
+with the funnel's core/2 clock and the debug host's core/4 clock. The phase
+holds in any order of reset release. Never change it while the trace or debug
+domain is out of reset, because that shortens a divided clock cycle.
 
-``clk_ts`` (100 MHz) enters on the east edge and is asynchronous to the rest.
-Drive ``ts_gray`` from the SoC counter in Gray code, launched on ``clk_ts``.
+Insertion delay
+---------------
+
+The port budgets count from the mean clock arrival at the block's registers.
+When you time the block's timing model against a clock that stands for the far
+side (the core, the funnel, the debug host or the counter), give that clock
+the mean insertion delay of the block's own domain as source latency. In a
+parent that clocks both sides from one tree, balance the far registers to the
+block's ``clk_core`` pin plus that delay.
+
+.. list-table:: Insertion delay in ps, run full-07
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - clock
+     - SS, source latency
+     - SS, registers
+     - FF, source latency
+     - FF, registers
+   * - ``clk_core``
+     - 271.4
+     - 274.1 to 334.2
+     - 162.3
+     - 161.0 to 210.9
+   * - ``clk_trc``
+     - 278.6
+     - 285.9 to 329.9
+     - 163.1
+     - 164.2 to 203.6
+   * - ``clk_dbg``
+     - 247.6
+     - 263.1 to 264.4
+     - 150.1
+     - 159.1 to 160.4
+   * - ``clk_ts``
+     - 91.7
+     - not recorded
+     - 52.9
+     - not recorded
+
+The register ranges come from the clock report (``make clock-report``), which
+takes the late arrival at every clock pin with the SDC's derates. The source
+latency is the mean arrival that the port budgets count from, as the flat
+netlist gives it with its parasitics in a fresh timing session.
 
 
 Resets
@@ -39,95 +249,191 @@ and in any order, with no relation to the clocks. Each must stay low for at
 least four periods of its own domain clock, and the clocks must run during the
 reset. The divided clocks run only after ``div_phase`` has been sampled high,
 so ``div_phase`` must have been high at least once before the minimum low time
-of ``rst_trc_n`` and ``rst_dbg_n`` begins to count. You can reset one domain
+of ``rst_trc_n`` or ``rst_dbg_n`` begins to count. You can reset one domain
 alone, for example the trace domain from the funnel, without losing the other
-domains' state. At power-on hold all three low together, and release
-``rst_core_n`` no earlier than ``rst_dbg_n`` falls, so that the core domain
-never traces with the power-on value of the enable register.
+domains' state. What each reset clears is given in *Towanda-TRENC
+Specification*, section Resets.
+
+At power-on, hold all three low together for at least the minimum time of
+each, with ``clk_core`` running and ``div_phase`` high once in every four
+cycles. ``rst_dbg_n`` must fall no later than ``rst_core_n`` rises, so that the
+core domain never traces with the power-on value of the enable register.
+
+The tester holds all three resets inactive (high) through scan shift. The shift
+constraints assume it, and a reset pulse during shift would corrupt the chains.
 
 
 Port budgets
 ============
 
-Budgets count from the mean clock arrival at the block's registers. Every
-minimum delay is 0, every input is driven by ``BUFx4_ASAP7_75t_L`` and every
-output drives 5 fF.
+Each budget is the external delay at the port, counted from the mean clock
+arrival at the block's registers of that clock. Every minimum delay is 0, every
+input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF. Setup
+uncertainty is 3% of the clock period and hold uncertainty 8 ps, with derates
+of 0.95 and 1.05 (0.90 and 1.10 on the register files).
 
-.. list-table::
+.. list-table:: Mode ``func``
    :header-rows: 1
-   :widths: 20 38 12 10 10 10
+   :widths: 18 40 14 14 14
 
    * - interface
      - ports
      - clock
-     - edge
      - in (ps)
      - out (ps)
    * - retire port
-     - ``rt_valid``, ``rt_type``, ``rt_taken``, ``rt_target``,
-       ``rt_stall_req``
+     - ``rt_valid``, ``rt_type``, ``rt_taken``, ``rt_target`` in,
+       ``rt_stall_req`` out
      - ``clk_core``
-     - north
      - 722
      - 722
    * - phase
      - ``div_phase``
      - ``clk_core``
-     - north
-     - 555
+     - 555.5
      -
    * - trace bus
-     - ``trc_valid``, ``trc_data``, ``trc_ready``
+     - ``trc_ready`` in, ``trc_valid`` and ``trc_data`` out
      - ``clk_trc``
-     - south
      - 1000
      - 1000
    * - debug link
-     - ``dbg_in_*``, ``dbg_out_*``
+     - ``dbg_in_valid``, ``dbg_in_data``, ``dbg_out_ready`` in,
+       ``dbg_in_ready``, ``dbg_out_valid``, ``dbg_out_data`` out
      - ``clk_dbg``
-     - south
      - 1780
      - 1780
    * - timestamp
      - ``ts_gray``
      - ``clk_ts``
-     - east
      - 5000
      -
-   * - scan (mode ``shift``)
-     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - scan clock
-     - west
-     - 2500
-     - 2500
+   * - test ports, held static
+     - ``test_mode``, ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - ``clk_core``
+     - 555.5
+     - 555.5
+   * - resets
+     - ``rst_core_n``, ``rst_trc_n``, ``rst_dbg_n``
+     - none
+     - 1111, 2222, 4444
+     -
 
-The retire port budgets are 65% of the core period because the commit stage
+The retire port budgets are 65% of the core period, because the commit stage
 drives the port late. ``rt_stall_req`` leaves straight from a flop, and you
-must register it in the core within the remaining 389 ps. The trace bus and
-debug link ports are timed against the divided clocks, so the funnel and the
-debug host must capture them on their own aligned core/2 and core/4 clocks.
+must register it in the core within the remaining 389 ps. The resets are
+asynchronous and reach only their two-flop synchronizers, so each is bounded
+by one period of its own domain from the pin, with the clock latency ignored,
+and has no hold check. ``test_mode`` and ``scan_en`` are held at 0 in this mode.
+
+In mode ``shift`` every port, the tester's and the functional ones alike, has
+a budget of 2500 ps in and out against the 200 MHz scan clock applied at
+``clk_core``.
+
+
+Timing model
+============
+
+The Liberty models (``trenc_ss.lib`` and ``trenc_ff.lib``) cover mode
+``func``. A timing model can only name clocks at the block's ports, so every
+arc of the trace and debug ports refers to ``clk_core``, traced through the
+block's clock gates. The block launches and captures these ports only at
+divided-clock edges, which ``div_phase`` aligns with your core/2 and core/4
+clocks. You therefore give them a multicycle path against ``clk_core`` of 2
+(trace) and 4 (debug) for setup, and of 1 and 3 for hold, so that hold is
+checked at the launch edge. Clock ``clk_core`` and ``clk_ts`` at the block's
+pins and propagate them, since the model's arcs include the block's own tree.
+
+The example below times the model alone in a parent whose ports are the
+block's, with one clock for each far side. Its source latencies are the SS
+figures above.
+
+.. code-block:: tcl
+
+   create_clock -name clk_core -period 1111 [get_ports clk_core]
+   create_clock -name clk_ts -period 10000 [get_ports clk_ts]
+   set_propagated_clock [get_clocks {clk_core clk_ts}]
+
+   # Far sides, rising with clk_core at time 0
+   create_clock -name core_far -period 1111
+   create_clock -name trace_far -period 2222 -waveform {0 555.5}
+   create_clock -name debug_far -period 4444 -waveform {0 555.5}
+   create_clock -name timestamp_far -period 10000
+   set_clock_latency -source 271.4 [get_clocks core_far]
+   set_clock_latency -source 278.6 [get_clocks trace_far]
+   set_clock_latency -source 247.6 [get_clocks debug_far]
+   set_clock_latency -source 91.7 [get_clocks timestamp_far]
+
+   # Trace bus
+   set_input_delay -clock trace_far -max 1000 [get_ports trc_ready]
+   set_input_delay -clock trace_far -min 0 [get_ports trc_ready]
+   set_output_delay -clock trace_far -max 1000 [get_ports {trc_valid trc_data[*]}]
+   set_output_delay -clock trace_far -min 0 [get_ports {trc_valid trc_data[*]}]
+
+   # The model times the trace ports at every clk_core edge, but the block
+   # moves them only at clk_trc edges, so setup spans two core periods and
+   # hold stays at the launch edge.
+   set_multicycle_path -setup -end 2 -from [get_clocks trace_far] -to [get_clocks clk_core]
+   set_multicycle_path -hold -end 1 -from [get_clocks trace_far] -to [get_clocks clk_core]
+   set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_clocks trace_far]
+   set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks trace_far]
+
+   # Debug link, moved only at clk_dbg edges
+   set_multicycle_path -setup -end 4 -from [get_clocks debug_far] -to [get_clocks clk_core]
+   set_multicycle_path -hold -end 3 -from [get_clocks debug_far] -to [get_clocks clk_core]
+   set_multicycle_path -setup -start 4 -from [get_clocks clk_core] -to [get_clocks debug_far]
+   set_multicycle_path -hold -start 3 -from [get_clocks clk_core] -to [get_clocks debug_far]
+
+   # Resets, asynchronous into their synchronizers
+   set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n]
+   set_max_delay 2222 -ignore_clock_latency -from [get_ports rst_trc_n]
+   set_max_delay 4444 -ignore_clock_latency -from [get_ports rst_dbg_n]
+   set_false_path -hold -from [get_ports {rst_core_n rst_trc_n rst_dbg_n}]
+
+   # Test ports off
+   set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+The debug ports get their budgets against ``debug_far`` in the same way, the
+retire port and ``div_phase`` against ``core_far`` and ``ts_gray`` against
+``timestamp_far``. Uncertainties, derates, drivers and loads are those of the
+port budgets above, with the setup uncertainty of ``trace_far`` and
+``debug_far`` applied on the paths into the block.
+
+The model reads more slack than the flat netlist at every port. In run full-07
+the largest difference was 130.4 ps, at the hold check of ``trc_valid`` at SS,
+and the model's worst retire port slack was +150.7 ps against +113.5 ps flat.
+The model carries no on-chip variation inside the block, and a clock-to-output
+arc keeps only the longest path through the block. Close your final timing on
+the netlist with its parasitics, or keep that margin. The 25 reserved or
+constant debug bits, ``test_mode`` and ``scan_en`` have no arcs.
 
 
 Scan
 ====
 
 Scan uses 16 chains of ``SDFHx1`` flops, from ``scan_in[i]`` to ``scan_out[i]``,
-stitched by location after global placement. The flop has only an inverted
-output, so a chain of an odd length inverts the shifted data and one of an even
-length does not. A ``DLLx1`` lockup latch, open while the launching clock is
-low, sits wherever a chain passes from one clock tree to another. The trees are
-taken in the order timestamp, trace, debug, core, so only the chains at the
-joins change tree. No chain ends on a timestamp capture flop, and no
-synchronizer's first stage ends a chain or feeds a lockup latch.
+stitched by location after global placement. The flops are taken by clock tree
+in the order timestamp, trace, debug, core, and then cut into chains that
+differ by at most one flop, so only the chains at the joins change tree. The
+chains whose outputs lie furthest south take the first flops. Within a chain
+the flops of each tree are stitched in a serpentine toward the next tree. No
+chain ends on a timestamp capture flop, and no synchronizer's first stage ends
+a chain or feeds a lockup latch. A ``DLLx1`` lockup latch, open while the
+launching clock is low, sits wherever a chain passes from one tree to the
+next. Each chain ends in a buffer at its ``scan_out`` pin. The flop has only an
+inverted output, so a chain of an odd length inverts the shifted data and one
+of an even length does not.
 
-Hold ``test_mode`` at 1, ``scan_en`` at 1 and the three reset pins at 1 to
-shift at up to 200 MHz, with the scan clock applied at ``clk_core``. In this mode every clock gate is open
-and the timestamp register takes ``clk_core``. Hold ``test_mode`` at 0 in
-functional operation. A chain's length can change with placement. The table
-below is the chain report of run full-07, which ``make scan-flush`` checks by
-shifting a pattern through every chain of a netlist.
+To shift, hold ``test_mode`` and ``scan_en`` at 1, hold the resets as given in
+`Resets`_ and apply the scan clock, at up to 200 MHz, at ``clk_core``. In this
+mode every clock gate is open and the timestamp register takes ``clk_core``.
+Hold ``test_mode`` at 0 in functional operation.
 
-.. list-table::
+A chain's length follows the flop count and its membership follows placement.
+The table is the chain report of run full-07, which ``make scan-flush`` checks
+by shifting a pattern through every chain of the final netlist.
+
+.. list-table:: Scan chains, run full-07
    :header-rows: 1
    :widths: 15 25 25 35
 
@@ -135,56 +441,16 @@ shifting a pattern through every chain of a netlist.
      - flops
      - lockup latches
      - data at ``scan_out``
-   * - 0
-     - 444
-     - 0
-     - not inverted
-   * - 1
-     - 444
-     - 0
-     - not inverted
-   * - 2
-     - 444
-     - 0
-     - not inverted
-   * - 3
-     - 444
-     - 0
-     - not inverted
-   * - 4
-     - 444
-     - 0
-     - not inverted
-   * - 5
-     - 444
-     - 0
-     - not inverted
-   * - 6
-     - 444
-     - 0
-     - not inverted
-   * - 7
-     - 444
-     - 0
-     - not inverted
-   * - 8
-     - 444
+   * - 0 to 8
+     - 444 each
      - 0
      - not inverted
    * - 9
      - 444
      - 1
      - not inverted
-   * - 10
-     - 444
-     - 0
-     - not inverted
-   * - 11
-     - 444
-     - 0
-     - not inverted
-   * - 12
-     - 444
+   * - 10 to 12
+     - 444 each
      - 0
      - not inverted
    * - 13
@@ -204,21 +470,30 @@ shifting a pattern through every chain of a netlist.
 Power
 =====
 
-The block's supply pins sit on the top straps of its grid (M5 and M6 straps
-over M1 and M2 followpins). Static IR drop inside the block is held to 3% of
-0.63 V per rail (18.9 mV), assuming 3 mW for each of the 12 SRAM macros. This
-is the block's share only. The chip grid adds its own drop in series, so you
-budget it separately. The activity for a power estimate comes from the
-testbench's sustained workload run.
+Static IR drop inside the block is held to 3% of 0.63 V per rail (18.9 mV),
+assuming 3 mW for each of the 12 register files. This is the block's share
+only. Your grid adds its own drop in series, so budget it separately.
+
+.. list-table:: Power and IR drop, run full-07
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - power on the testbench's sustained workload, typical corner
+     - 105.1 mW, of which 90.9 mW in the register files
+   * - static IR drop, worst rail, at that power
+     - 0.93% (6.5 mV)
 
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final
-database of the flow. Each Liberty corner is written in an openroad session of
+database of the flow. Each Liberty corner is written in an OpenROAD session of
 its own, which loads only that corner's cells, so that the fast model never
-takes the slow corner's delays.
+takes the slow corner's delays. ``make readback`` reads them back as a parent
+would, one session per step and corner.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +503,8 @@ takes the slow corner's delays.
      - contents
      - make target
    * - GDS
-     - routed layout (``trenc.gds``); the register files are empty cells
+     - routed layout (``trenc.gds``), with the register files as empty cells
+       because the kit ships no layout for them
      - ``make gds``
    * - LEF
      - abstract with pins and blockages (``trenc.lef``)
@@ -240,7 +516,8 @@ takes the slow corner's delays.
      - final Verilog netlist with scan, without taps and fillers (``trenc.v``)
      - ``make netlist``
    * - SPEF
-     - extracted parasitics (``trenc_ss.spef``, ``trenc_ff.spef``)
+     - extracted parasitics (``trenc_ss.spef``, ``trenc_ff.spef``), the same
+       extraction twice, because the kit has one set of rules
      - ``make spef``
    * - SDC
      - constraints for mode ``func`` and mode ``shift``
@@ -254,26 +531,25 @@ takes the slow corner's delays.
 In mode ``func`` the constraints define ``clk_core``, the two divided clocks
 as generated clocks on the gate outputs, and ``clk_ts`` as asynchronous to all
 of them. In mode ``shift`` every clock is the 200 MHz scan clock applied at
-``clk_core``. Every timing exception in the project's SDC has a written
-reason. The hand-off SDCs are written by the timer from them, so they carry
-the resolved port budgets but not the comments.
+``clk_core``, with a copy of it at the output of every clock gate. Every
+timing exception in the project's SDC has a written reason. The hand-off SDCs
+are written by the timer from them, so they carry the resolved port budgets
+but not the comments.
 
-A timing model can only name clocks at the block's ports. The models are
-therefore written from a copy of the functional SDC in which the trace and
-debug ports are timed from ``clk_core`` through the clock gates. You apply the
-2:1 and 4:1 division of those ports at the top, for example with a multicycle
-path of 2 and 4. The kit has one set of extraction rules, so the two SPEF
-files are the same extraction. The GDS holds the register files as empty
-cells, because the kit ships no layout for them.
+Note that in an OpenROAD or OpenSTA session of your own, mode ``shift`` shows
+a hold miss at some ``scan_out`` pins (-103.1 ps at ``scan_out[2]`` in run
+full-07, against +86.1 ps at sign-off). The case analysis that holds
+``test_mode`` at 1 disables the arc through each clock gate, so the scan clock
+copies at the gate outputs start at 0 ps and lose the tree delay ahead of the
+gates.
 
 
 Figures
 =======
 
-The measured figures below come from run full-05, the routed block with
-extracted parasitics. The slack rests on the typical-only SRAM timing view and
-is an estimate. The block is not signed off. *Towanda-TRENC Specification*,
-section Clock tree and power, gives the clock figures.
+The figures below come from run full-07, the routed block with extracted
+parasitics, which signed off. The limits are those of *Towanda-TRENC
+Specification*.
 
 .. list-table::
    :header-rows: 1
@@ -281,46 +557,47 @@ section Clock tree and power, gives the clock figures.
 
    * - figure
      - target
-     - measured
+     - run full-07
    * - die outline
      - about 1.5:1
-     - 163.244 x 109.603 um (17,892 um2)
-   * - core outline
-     - about 1.5:1
-     - 161.082 x 107.19 um
-   * - utilization
+     - 163.066 x 109.484 um
+   * - utilization of the core, macros and taps included
      - 54% at start
-     - 58.0% of the core with macros and taps after routing
-   * - cells
+     - 57.7% after routing
+   * - placed cells
      - about 48,000
-     - 47,982 placed (42,865 after synthesis)
+     - 47,803 (42,551 after synthesis)
    * - output FIFO depth
      - 16 to 28 entries
      - 16 entries
    * - SLVT share
      - 25% at most
-     - 0.67%
+     - 0.64%
    * - setup slack, ``func``, SS
      - 0 ps or more
-     - -18.7 ps at 10 endpoints
-   * - hold slack, ``func``, SS to FF
+     - +11.9 ps
+   * - hold slack, ``func``, SS, TT and FF
      - 0 ps or more
-     - +7.6 ps at FF
-   * - hold slack, ``shift``
+     - +35.5, +21.0 and +11.3 ps
+   * - setup and hold slack, ``shift``
      - 0 ps or more
-     - -64.3 ps at SS (timestamp capture to synchronizer)
-   * - inter-clock skew at exchanging flops
+     - +1,811.4 ps setup, hold as in ``func``
+   * - skew between ``clk_core`` and ``clk_trc``, ``clk_dbg`` at exchanging
+       flops
      - 80 ps at most
-     - 88.0 ps to ``clk_trc``, 20.4 ps to ``clk_dbg`` at SS
+     - 33.9 and 30.4 ps at SS, 21.5 and 18.6 ps at FF
    * - static IR drop per rail
      - 3% at most
-     - 0.48%
-   * - power on the workload
-     - none
-     - 104.8 mW, an estimate (register files from their Liberty)
+     - 0.93%
    * - branches per core cycle, workload run
      - 4
      - 4.000
    * - beats per ``clk_trc`` cycle, saturated
      - 1
      - 1.000
+
+Every figure that rests on a path, a pin or the power of a register file is an
+estimate, because the register file has a typical-only timing model and no
+layout. That covers the setup and hold slacks, the timing model's arcs through
+the register files, the power, of which the register files make up most, and
+the IR drop, which assumes 3 mW for each of them.

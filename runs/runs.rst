@@ -103,5 +103,57 @@ figures of full-07 and is written by ``signoff run signoff/trenc.toml --record``
      - 47,803
      - 57.7%
 
-The ECO attempts are in eco-01 and eco-02, and the tree fixes in cts-01 and cts-02. The
+   * - full-08
+     - dba434c (pins 0.384 um, clock M5 to M7)
+     - global routing, GRT-0116
+     - not run
+     - not run
+     - not run
+     - 42
+     - not run
+     - not counted
+     - not run
+   * - full-09
+     - dba434c with pins 0.192 um
+     - global routing, GRT-0116
+     - not run
+     - not run
+     - not run
+     - 35
+     - not run
+     - not counted
+     - not run
+   * - full-10
+     - a6b1e80 and 1c2daa3 (clock M5 and M6)
+     - global routing, stopped in repair
+     - not run
+     - not run
+     - not run
+     - 39 and 29
+     - not run
+     - not counted
+     - not run
+   * - full-11
+     - 2c49bd6 (full-10 from its tree stage)
+     - global routing, EST-0005
+     - not run
+     - not run
+     - not run
+     - 39
+     - not run
+     - not counted
+     - not run
+   * - full-12
+     - e8547ed (channel-mouth blockages)
+     - detailed routing, not finished in time for this record
+     - not run
+     - not run
+     - not run
+     - 0
+     - 19,647 after the first pass
+     - not counted
+     - not run
+
+
+Runs full-08 to full-12 are in the record full-08. The ECO attempts are in eco-01 to eco-03, and the tree fixes in cts-01 and cts-02. The
 sign-off results of full-05 to full-07 are in their records.

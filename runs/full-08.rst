@@ -1,0 +1,162 @@
+full-08 to full-12: the retire pin group and a corner that stops global routing
+================================================================================
+
+Runs full-08 and full-09 were the closure runs for the routed clock and the retire pin group.
+Both started from clean clones of commit dba434c and ran ``make signoff`` at 8
+threads. They differ only in the retire pin pitch: every eighth M5 track (0.384 um) in full-08
+and every fourth (0.192 um) in full-09. Both carry the clock changes of commit 677d784 (clock
+nets on M5 to M7, the trunk spacing rule on M7 too, two M5 strap pairs over each register file
+in place of four). Run full-10 went back to the clock layers of full-07 and kept the pin group at
+0.192 um, to tell the causes apart, in two variants at 7 threads: with the straps of full-07
+(commit a6b1e80) and with the halved straps (commit 1c2daa3).
+
+Clock tree stage
+----------------
+
+The clock report on each ``4_cts.odb`` (placement estimates, SS) gave, against full-07:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the tree stage, SS
+     - full-07
+     - full-08
+     - full-09
+   * - skew within ``clk_core``
+     - 29.6 ps
+     - 23.9 ps
+     - 23.9 ps
+   * - skew within ``clk_trc``
+     - 36.9 ps
+     - 20.8 ps
+     - 25.1 ps
+   * - skew within ``clk_dbg``
+     - 1.1 ps
+     - 0.9 ps
+     - 1.1 ps
+   * - ``clk_core`` to ``clk_trc`` at exchanging flops
+     - 26.3 ps
+     - 19.1 ps
+     - 18.7 ps
+   * - ``clk_core`` to ``clk_dbg`` at exchanging flops
+     - 40.6 ps
+     - 35.9 ps
+     - 36.9 ps
+   * - insertion ``clk_core``
+     - not kept
+     - 316.6 ps
+     - 312.7 ps
+
+Placement
+---------
+
+The pin group moves the retire registers from the west fifth of the north edge to the centre.
+The north band (standard-cell area above the dictionary row, 80.4 by 29.0 um on each side of
+the core's centre) after global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after global placement
+     - full-07 (rebuilt to placement)
+     - full-08
+     - full-09
+   * - north band west of centre
+     - 53.1%
+     - 40.1%
+     - 39.5%
+   * - north band east of centre
+     - 33.8%
+     - 48.6%
+     - 49.0%
+   * - half-perimeter wire, global placement
+     - 208,370 um
+     - 223,769 um
+     - 220,126 um
+
+Global routing
+--------------
+
+In all three runs the first global route ended with overflow after its 30 extra iterations,
+at the same gcell, the top corner of the pin edge of buffer macro ``u_bank_1_high`` (x 104.9 um,
+y 34.5 um). Its capacity is 3 tracks, where the records from the dictionary enter the channel
+between the two east buffer macros::
+
+   comment: capacity:3 usage:7 overflow:4
+   bbox = (104.8800, 34.2000) - (105.4500, 34.7700) on Layer -
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, first global route
+     - full-07
+     - full-08
+     - full-09
+     - full-10
+   * - total overflow
+     - 0
+     - 42 (37 on M6)
+     - 35 (31 on M6)
+     - 39 (35 on M6)
+   * - wire
+     - 446,075 um
+     - 536,743 um
+     - 526,254 um
+     - 524,906 um
+
+The flow's route arguments allow the first route to end with overflow, but the stock script's
+incremental route after repair does not. Repair first took 21 to 23 minutes over the detoured
+wires, and then the incremental route stopped::
+
+   [INFO RSZ-0034] Found 489 slew violations.
+   [INFO RSZ-0038] Inserted 1031 buffers in 486 nets.
+   Took 1367 seconds: repair_design -verbose -cap_margin 20 -slew_margin 20
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Full-09 stopped the same way after 980 buffers. Full-10, with the clock layers of full-07 and
+either strap pitch, overflowed at the same gcell, so the clock changes are not the cause. The pin group is
+the one change that all three share over full-07. It pulls the retire logic to the centre of
+the north edge, and the nets from there to the buffer macros then cross the channel mouth at
+that corner. Both variants of full-10 were stopped during that repair.
+
+None of the three reached detailed routing, so there is no routed skew, setup slack or sign-off
+figure from them.
+
+Fix
+---
+
+Two fixes were tried from commit 1c2daa3 (clock nets on M5 and M6, halved straps), at 7 threads.
+
+Run full-11 (commit 2c49bd6) carried the tree stage of full-10 on and let the incremental routes
+after repair end with overflow, as the first route may (``flow/pre_route.tcl`` wraps
+``global_route``). Repair again took 21 minutes (945 buffers in 435 nets) and timing repair 18.
+The stage then stopped at the parasitics estimate after power recovery, since a route that ends
+with overflow leaves no routes to estimate from::
+
+   [WARNING GRT-0115] Global routing finished with congestion.
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The wrapper alone is therefore no fix. It stays in the flow, where it changes nothing while the
+routes end clean, as they do in full-12.
+
+Run full-12 (commit e8547ed) removes the cause. Four placement blockages of 2.4 by 3 um keep
+cells out of the mouths of the two buffer channels, at the top corners of the macros' pin edges,
+1.5 um from each macro so that the halo's fixed end caps stay clear (a first try that covered
+them stopped detailed placement with DPL-0033). The first global route then ended without
+overflow, and repair needed a quarter of the time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full-10 (1c2daa3)
+     - full-12 (e8547ed)
+   * - overflow, first global route
+     - 29
+     - 0
+   * - wire, first global route
+     - 524,037 um
+     - 508,818 um
+   * - repair after global routing
+     - not finished
+     - 851 buffers in 431 nets, 308 s; timing repair 327 s
