@@ -10,6 +10,41 @@ in place of four). Run full-10 went back to the clock layers of full-07 and kept
 0.192 um, to tell the causes apart, in two variants at 7 threads: with the straps of full-07
 (commit a6b1e80) and with the halved straps (commit 1c2daa3).
 
+Setup margin of full-07
+-----------------------
+
+Before these runs, the routed database of full-07 was timed at SS with its extraction and the
+functional constraints, and its routed clock nets were measured against their pins. The session's
+scripts and report files were on a machine that has since been replaced, so only the figures
+below remain. The worst path runs from the dictionary's compare to the record mux::
+
+   startpoint u_dictionary.g_channel[0].key_q[10]   clock latency 301.8 ps (clknet leaf 450)
+   endpoint   u_dictionary.rec[61]/D                clock latency 241.8 ps (clknet leaf 457)
+   slack      +11.9 ps
+
+The capture register is clocked 60 ps earlier than the launch register, which is the whole routed
+``clk_core`` skew, so the lost margin is skew and not the fanout buffers. None of the ten worst
+endpoints is a path builder stage-2 select, so the registered selects of the run records were not
+needed and the RTL stayed as frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst setup endpoints at SS, full-07
+     - slack (ps)
+   * - ``rec[61]``, ``rec[57]``, ``rec[58]``, ``rec[29]``, ``rec[31]``
+     - 11.9, 35.6, 36.9, 37.0, 38.3
+   * - ``rec[56]``, ``rec[59]``, ``rec[52]``, ``rec[60]``, ``rec[53]``
+     - 38.4, 38.5, 38.6, 38.7, 38.9
+
+The longest clock detours were ``clknet_6_38__leaf_clk_core_regs`` (32.2 um of half-perimeter,
+107.3 um routed, its guide north around dictionary way 4), ``clknet_0_clk_trc_regs`` (60.2 to
+129.5 um) and ``clknet_1_0__leaf_clk_core`` (28.4 to 88.1 um). All clock nets together had
+15,590 um of wire for 10,671 um of half-perimeter, while global routing used 17%, 24% and 4% of
+M5, M6 and M7. The routed skews were 60.0 ps (``clk_core``), 44.0 ps (``clk_trc``) and 1.2 ps
+(``clk_dbg``), against 29.6, 36.9 and 1.1 ps at the tree stage. Those figures led to commit
+677d784 (clock nets on M5 to M7, half the M5 straps over the register files).
+
 Clock tree stage
 ----------------
 
@@ -126,6 +161,9 @@ Fix
 ---
 
 Two fixes were tried from commit 1c2daa3 (clock nets on M5 and M6, halved straps), at 7 threads.
+Commit 1c2daa3 took the clock nets off M7 before full-10 showed that they were not the cause of
+the overflow, so the routed clock of full-07's analysis above has not been tried on M7 at all.
+That goes back into the next run.
 
 Run full-11 (commit 2c49bd6) carried the tree stage of full-10 on and let the incremental routes
 after repair end with overflow, as the first route may (``flow/pre_route.tcl`` wraps

@@ -12,23 +12,55 @@ divided clocks, an asynchronous timestamp clock (`clk_ts`), and a scan shift mod
 
 The picture is the routed block of run full-07: the dictionary row of four face-to-face macro
 pairs across the middle, the buffer pairs at the south edge, retire pins north and trace and
-debug pins south.
+debug pins south. It predates the centred retire pin group.
 
 ## Status
 
-`make signoff` has run end to end from a clean checkout of commit 225071f: synthesis to GDS,
-hand-off views, the `signoff` command and the project's own checks, in 61 minutes at 8
-threads. The result is **SIGNOFF PASS** (28 passed; not applicable: lock, which needs the locked
-limits beside the checkout, frozen, antenna, rebuilt, levels, faults), and the own checks (scan
-flush, four-state reset simulation, clock report, SLVT and utilization report) pass.
-`signoff/pending` is empty. That rebuild repeated run full-07 exactly: the same hold buffer
-counts, router violations at each pass, slacks and clock figures. The figures below come from
-`make signoff SIGNOFF_ARGS=--record` on full-07 at commit 7834f39 (SIGNOFF PASS, 28 passed,
-lock included), which wrote `runs/signoff.csv`. The ECO stage found nothing to repair in both.
+This commit is **not signed off**. The last block that signed off is run full-07 (SIGNOFF PASS
+at commit 7834f39, repeated from a clean checkout of 225071f), and the targets table below is
+that run's, at the flow of that commit. Since then:
 
-**RTL freeze** is declared at the RTL of commit 0bffa4c. The outline that the 54% utilization
-gave is a die of 163.066 x 109.484 um (17,853 um2) with a core of 160.866 x 107.19 um. From now
-on an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
+- the outline is a fixed figure in the flow (die 163.066 x 109.484 um, 17,853 um2, the locked
+  goal), so a netlist change can no longer move it;
+- the retire port is a designed pin group centred on the north edge, lanes 0 to 3 west to east
+  on every fourth M5 track (doc/integration.rst gives every position);
+- `set_max_fanout 32` is in both mode SDCs and `timing.max_fanout` in `signoff/trenc.toml`, so
+  sign-off judges fanout;
+- the crossing bounds of mode `func` name the pins they cover (the synchronizer inputs, the
+  capture registers' scan inputs, the lockup latches) instead of whole clock pairs;
+- the bench catches mutant 7 with a test-mode capture phase, tests the sync counter's
+  saturation at 65,535, and measures the sustained rate at the reset configuration;
+- five planted faults hold the scan flush, the four-state reset simulation, the floorplan
+  check and the clock report to failing (`[[fault]]` in `signoff/trenc.toml`);
+- `make readback` reads the hand-off views back as a parent would.
+
+The centred pin group made the block harder to route. In runs full-08 to full-11 the first
+global route overflowed at one gcell, the top corner of a buffer macro's pin edge, and the
+incremental route after repair stopped there (runs full-08). Placement blockages at the buffer
+channels' mouths (commit e8547ed) removed the overflow in run full-12, but its global route is
+still 14% longer than full-07's (508,818 um against 446,075 um), and its detailed routing had
+not finished when this record was written. So there is no routed block, sign-off run or
+hand-off view of the current flow, and the closure figures asked of it (routed skew per domain,
+worst setup endpoints after, `rt_` slack after, the north band after routing) are not measured.
+The tree stage of full-08 and full-09 gave skews of 23.9 ps (`clk_core`) and 20.8 to 25.1 ps
+(`clk_trc`) against 29.6 and 36.9 ps in full-07 (runs full-08).
+
+Items open in `signoff/pending`:
+
+- The loop that closes one segment every cycle, with periodic syncs at the reset configuration,
+  runs at 3.860 branches a cycle (bench run workload, `FIGURE
+  retire_branches_per_cycle_one_segment`) against the specification's 256/257 of four (3.984),
+  a stated limit of this design. While it writes a sync the packetizer takes no record, and
+  afterwards it takes two records a `clk_trc` cycle, the dictionary's own rate, so the backlog
+  never drains. Meeting it needs an RTL change to the packetizer's intake. Streams within the
+  sustained-rate rule run at 4.000 branches a cycle at the reset configuration (`FIGURE
+  retire_branches_per_cycle`).
+- The ECO stage routes no change. In its own session the detailed router crashes on
+  write-back; a scratch session from DEF routed a change clean on the flow's example design
+  only (runs eco-03). The stage keeps the routed database when nothing misses.
+
+Figures of full-07, at the flow of commit 7834f39 (from `make signoff SIGNOFF_ARGS=--record`,
+which wrote `runs/signoff.csv`):
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
@@ -45,28 +77,68 @@ on an RTL change needs a reason from a report, a review or a failing test, recor
 | utilization 54%, about 1.5:1 | 54% target for the outline; 57.7% of the core with macros and taps after routing; die 163.066 x 109.484 um | full-07 | reported |
 | static IR drop at most 3% per rail | 0.93% (6.5 mV), 3 mW per SRAM | full-07 | met |
 | routing on M7 and below, DRC, LVS, antennas | 0 router violations; the kit's deck, run on 38 of the die's 187 windows, found nothing outside the 15 rules that stock blocks break too (those markers are not judged); LVS traced metal to pins (the kit has no LVS deck); the kit has no antenna rules | full-07 | met as far as checked |
-| four branches a cycle sustained | `FIGURE retire_branches_per_cycle 4.000` | bench run workload | met |
+| four branches a cycle sustained | `FIGURE retire_branches_per_cycle 4.000` at the reset configuration (SYNC_PERIOD 256) | bench run workload, bench-01 | met |
+| one segment a cycle with periodic syncs, 256/257 of four | 3.860 | bench run workload, bench-01 | open |
 | one beat a trace cycle when saturated | `FIGURE trace_beats_per_cycle 1.000` | bench run workload | met |
-| testbench on RTL, coverage 90% | all twelve runs pass; 100% of lines, 99.1% of branches | `signoff` bench, coverage | met |
-| mutants: 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | `signoff` mutants | met |
+| testbench on RTL, coverage 90% | 16 of 16 items pass; 100% of lines and of branches | `signoff` bench, coverage, this commit's bench | met |
+| mutants: 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors 16, 23 and 108 with their reasons in bench-01) | `signoff` mutants, this commit's bench | met |
 | bench on both netlists from random starts | 24 of 24 pass | `signoff` gatesim | met |
 | scan shift through every chain | 16 chains of 443 to 444 flops, all pass | `make scan-flush` on the final database | met |
 | no control output unknown after reset (four-state) | pass on the final netlist | `make reset-x` | met |
 
-What this does not cover, and what stays open:
+
+The bench, coverage, mutant and gate-level rows were run again on this commit's RTL and bench
+(`signoff run --only bench,coverage,mutants,gatesim`, all PASS); the gate-level run used the
+netlists of full-07's flow.
+
+What this does not cover:
 
 - The register files have a typical-only timing model and no layout, so every path through them,
-  their power (90.9 of the 105.1 mW on the workload) and the IR drop are estimates.
-- Setup at SS has 11.9 ps of margin, and the routed clock skew moved by 25 ps between two runs of
-  the same hooks, because routed clock nets detour around the register files on M5 and M6.
-- The ECO stage measures the routed database as sign-off does, and its figures equal sign-off's,
-  but its reroute of the changed nets stops with a crash of the detailed router when the result
-  is written back (runs eco-02). It was not needed on full-07, which had nothing to repair.
-- Fanout has no limit in Liberty or in the signed-off SDCs, so sign-off does not judge it; the
-  flow limits it to 32.
+  their power and the IR drop are estimates.
+- `make signoff` on this commit was not run to its end; the runs that tried are in `runs/`.
+  The release run that the hand-off asks for (`make signoff`, then `signoff run
+  signoff/trenc.toml --release` on a clean checkout) was not run, and would not pass while
+  `signoff/pending` holds the one-segment rate.
 
-The runs are recorded in `runs/runs.rst`, and the congestion map of the routed block is
-`runs/congestion.png`.
+The runs are recorded in `runs/runs.rst`, and the congestion map of the routed block of full-07
+is `runs/congestion.png`.
+
+## Release 1.0
+
+Release 1.0 has **not been made**. It needs a clean checkout of the release commit, `make signoff
+NUM_CORES=7` and then `signoff run signoff/trenc.toml --release`, both passing. No routed block of
+the current flow exists yet (see Status), and `--release` admits nothing open, while
+`signoff/pending` holds two items. The last signed-off block, full-07, predates the pin group and
+the fixed outline.
+
+The hand-off views are built from the final database by these commands, into `build/handoff/`:
+
+| view | command |
+|---|---|
+| GDS (register files as empty cells, since the kit has no layout for them) | `make gds` |
+| LEF abstract with pins and blockages | `make lef` |
+| Liberty timing models at SS and FF, mode `func`, one session a corner | `make liberty` |
+| netlist with scan | `make netlist` |
+| SPEF at SS and FF (one extraction, since the kit has one rule set) | `make spef` |
+| SDC of modes `func` and `shift` | `make sdc` |
+| clock report: insertion delay, skew, skew at exchanging flops | `make clock-report` |
+| GDS to SDC in one go | `make handoff` |
+| the views read back as a parent would | `make readback` |
+
+`make readback` was last run in full on the views of full-07 (runs handoff-01). doc/integration.rst
+gives what a parent needs: pins by edge, insertion delay as source latency, the divided clocks and
+`div_phase`, resets, port budgets, how to constrain the timing model, scan and power.
+
+Limits that the design states:
+
+- the loop of one segment a cycle with periodic syncs runs at 3.860 branches a cycle, not 256/257
+  of four (see Status);
+- the register file's model is typical only, so its paths, power and IR drop are estimates;
+- the ECO stage carries only changes that need no routing;
+- in a timing session of your own, mode `shift` shows a hold miss at some `scan_out` pins that
+  sign-off does not (-103.1 ps at `scan_out[2]` on the views of full-07, +86.1 ps at sign-off),
+  because the case analysis on `test_mode` disables the arcs through the clock gates there
+  (doc/integration.rst, Hand-off views).
 
 ## Layout of the repository
 
@@ -98,6 +170,7 @@ platform, Yosys with `read_slang`, OpenROAD, KLayout (the flow's GDS merge), Ver
 | `make cts`, `make route`, `make finish` | the flow to the clock tree, to detailed routing, and to the final database and GDS (each runs the stages before it) |
 | `make signoff` | `make finish`, `make handoff`, `signoff run signoff/trenc.toml` and the project's own checks on the final database; the summary is in `build/signoff-summary.txt` |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and both mode SDCs in `build/handoff/` (also `make gds`, `lef`, `liberty`, `netlist`, `spef`, `sdc`) |
+| `make readback` | reads the hand-off views back in fresh sessions, one corner each (`HANDOFF_DIR=...` for other views); ends `readback: PASS` or lists its misses |
 | `make clock-report` | insertion delay, skew and inter-clock skew at exchanging flops, SS and FF, with the hand-off skew report |
 | `make final-report` | SLVT share and utilization of the final database |
 | `make scan-flush` | shifts a pattern through all 16 chains of a gate netlist in Icarus (`scan-flush-self-test` also breaks one chain) |
