@@ -198,3 +198,12 @@ overflow, and repair needed a quarter of the time:
    * - repair after global routing
      - not finished
      - 851 buffers in 431 nets, 308 s; timing repair 327 s
+
+Detailed routing of full-12 was slow to converge. Its passes ended with 19,647, 2,980 and 2,221
+violations, at 37, 30 and 22 minutes a pass and up to 17.6 GB at 7 threads, against 38 minutes
+for the whole detailed route of full-07. The run was still in its fourth pass when this record
+was written, and it ended there, so full-12 gives no routed block. The longer global wire (14%
+over full-07) and the 436 slew misses that repair met after global routing, against 231 buffers
+in full-07, point at the same cause as the overflow: the nets from the centred retire group and
+the path builder to the buffer macros. Where those nets should go, a narrower pin group or the
+path builder's own placement, was not tried.

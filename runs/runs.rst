@@ -145,12 +145,12 @@ figures of full-07 and is written by ``signoff run signoff/trenc.toml --record``
      - not run
    * - full-12
      - e8547ed (channel-mouth blockages)
-     - detailed routing, not finished in time for this record
+     - detailed routing, stopped in its fourth pass
      - not run
      - not run
      - not run
      - 0
-     - 19,647 after the first pass
+     - 19,647, 2,980, 2,221 after passes 1 to 3
      - not counted
      - not run
 

@@ -38,8 +38,8 @@ The centred pin group made the block harder to route. In runs full-08 to full-11
 global route overflowed at one gcell, the top corner of a buffer macro's pin edge, and the
 incremental route after repair stopped there (runs full-08). Placement blockages at the buffer
 channels' mouths (commit e8547ed) removed the overflow in run full-12, but its global route is
-still 14% longer than full-07's (508,818 um against 446,075 um), and its detailed routing had
-not finished when this record was written. So there is no routed block, sign-off run or
+still 14% longer than full-07's (508,818 um against 446,075 um), and its detailed routing was
+still at 2,221 violations after its third pass when it was stopped. So there is no routed block, sign-off run or
 hand-off view of the current flow, and the closure figures asked of it (routed skew per domain,
 worst setup endpoints after, `rt_` slack after, the north band after routing) are not measured.
 The tree stage of full-08 and full-09 gave skews of 23.9 ps (`clk_core`) and 20.8 to 25.1 ps
