@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 # leaves the timer without wire parasitics in any case. The kit has one rule
 # set for all corners.
 proc annotate_extraction {database spef} {
+  set ::env(TRENC_ECO_JOB) extract
   set ::env(TRENC_ECO_DB) $database
   set ::env(TRENC_ECO_SPEF) $spef
   exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_CORES) \
@@ -28,8 +29,12 @@ proc annotate_extraction {database spef} {
 
 # Report the worst slacks and the slew and load misses
 proc report_misses {label} {
-  puts [format "ECO: %s, worst setup %.1f ps, worst hold %.1f ps, %d slew and %d load misses" \
-    $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "ECO: %s, %s worst setup %.1f ps, worst hold %.1f ps" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  puts [format "ECO: %s, %d slew and %d load misses" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
@@ -37,23 +42,28 @@ proc report_misses {label} {
 set before_spef $::env(RESULTS_DIR)/5_3_eco_before.spef
 annotate_extraction $::env(RESULTS_DIR)/5_2_route.odb $before_spef
 report_misses "before"
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+
+# Find the change script, if any
+# TRENC_ECO_CHANGE names a Tcl script of edits (resizes, moves, new cells)
+# that the stage makes before its own repair.
+set change ""
+if {[info exists ::env(TRENC_ECO_CHANGE)] && $::env(TRENC_ECO_CHANGE) ne ""} {
+  set change [file normalize $::env(TRENC_ECO_CHANGE)]
+  if {![file readable $change]} {
+    error "ECO: change script $change is missing"
+  }
+}
+if {$change eq "" && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
   puts "ECO: nothing to repair, the routed database is kept"
   return
 }
 
 # Start the incremental global route
-# The stage's session starts without the router's layer settings. Repair
-# estimates the nets that it changes from the global route, so the
-# extraction is read again over those estimates for every other net.
+# The stage's session starts without the router's layer settings.
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(PROJECT_DIR)/flow/pre_route.tcl
 global_route -start_incremental -allow_congestion
-estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $before_spef
-}
 
 # Record the pins of every net
 # A net is rerouted when any pin on it is added, removed, moved or resized.
@@ -72,25 +82,51 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
-set masters_before [dict create]
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Make the scripted change
+if {$change ne ""} {
+  puts "ECO: change script $change"
+  source $change
+}
+
+# Estimate the wires for repair
+# Repair estimates the nets that it changes from placement, and the
+# extraction is read again over those estimates for every other net. Nets
+# that the change script edited keep their extracted wires until they are
+# rerouted. Estimating after the change also clears the edits that repair
+# would otherwise refuse (EST-0104).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $before_spef
 }
 
 # Repair slew, load, setup and hold
 # The limits themselves apply, with no margin, so that only the last misses
-# change nets.
-repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+# change nets. Each repair runs only where something misses, because
+# rebuffering reads the stored global routes, and one that misses a pin
+# stops repair (RSZ-0074).
+report_misses "after the change"
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design -slew_margin 0 -cap_margin 0
+}
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0 -verbose
+}
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin 5 -verbose
+}
 
-# Legalize only new and resized cells
+# Legalize only new, resized and moved cells
 # Every other cell is locked, so that no routed cell moves.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -122,8 +158,10 @@ puts "ECO: [llength $changed] nets changed, their wires removed, at [expr {[cloc
 global_route -end_incremental -allow_congestion
 
 # Check that every changed net has a global route
+set changed_names [dict create]
 set unguided 0
 foreach net $changed {
+  dict set changed_names [$net getName] 1
   if {[llength [$net getGuides]] == 0} {
     incr unguided
   }
@@ -132,98 +170,64 @@ if {$unguided > 0} {
   error "ECO: $unguided changed nets have no global route"
 }
 
-# Hold the wires of unchanged nets as special wires
-# The detailed router takes special wires as fixed shapes, so it neither
-# rips up nor rewrites them. With the unchanged nets left as regular nets,
-# their guides gave track assignment the whole block and the first pass ran
-# for over 25 minutes. Their guides are cleared as well.
-proc wire_shapes {net} {
-  set shapes {}
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set walk [odb::dbWirePathItr]
-  $walk begin [$net getWire]
-  while {[$walk getNextPath $path]} {
-    while {[$walk getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        lappend shapes [list $via $x $y $x $y]
-      } else {
-        set box [$shape getBox]
-        lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return $shapes
-}
-proc hold_wire {net shapes} {
-  set special [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    lassign $shape layer x_min y_min x_max y_max
-    if {$x_min == $x_max && $y_min == $y_max} {
-      odb::dbSBox_create $special $layer $x_min $y_min COREWIRE
-    } else {
-      # Give the direction, since the router reads a box of two odd sides as an error
-      set direction [expr {$x_max - $x_min >= $y_max - $y_min ? 1 : 2}]
-      odb::dbSBox_create $special $layer $x_min $y_min $x_max $y_max COREWIRE $direction
-    }
-  }
-  $net setSpecial
-}
-set changed_names [dict create]
+# Route the changed nets in a scratch session
+# The scratch session reads the patched block from DEF and holds every other
+# net as special wires, so that the router's passes see only the changed
+# nets. Their new wiring comes back as a DEF of those nets alone.
+set scratch $::env(RESULTS_DIR)/5_3_eco_scratch
+write_def $scratch.def
+set guides [open $scratch.guide w]
 foreach net $changed {
-  dict set changed_names [$net getName] 1
-}
-set held {}
-foreach net [$block getNets] {
-  if {[dict exists $changed_names [$net getName]] || [$net isSpecial]} {
-    continue
+  puts $guides [$net getName]
+  puts $guides "("
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    puts $guides "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
   }
-  $net clearGuides
-  if {[$net getWire] ne "NULL"} {
-    hold_wire $net [wire_shapes $net]
-    lappend held $net
-  }
+  puts $guides ")"
 }
-puts "ECO: [llength $held] unchanged nets held as special wires"
-
-# Route the changed nets
-# With every other net held, the router's stock schedule routed two changed
-# nets of full-06 clean in under a minute. Writing its results back then
-# stopped with signal 11 in dbITerm::setAccessPoint, because the pins on held
-# nets have no access points (runs eco-02). The stage is therefore reached
-# only when the routed database misses a limit.
+close $guides
+set names [open $scratch.nets w]
+puts $names [dict keys $changed_names]
+close $names
+set ::env(TRENC_ECO_JOB) route
+set ::env(TRENC_ECO_DEF) $scratch.def
+set ::env(TRENC_ECO_GUIDES) $scratch.guide
+set ::env(TRENC_ECO_NETS) $scratch.nets
+set ::env(TRENC_ECO_WIRES) $scratch.wires.def
+set ::env(TRENC_ECO_DRC) $::env(REPORTS_DIR)/eco_drc.rpt
 set route_start [clock seconds]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 20 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "ECO: detailed route took [expr {[clock seconds] - $route_start}] s, $violations violations"
+exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+  $::env(PROJECT_DIR)/flow/eco_extract.tcl >@ stdout 2>@ stderr
 
-# Release the held wires
-foreach net $held {
-  foreach special [$net getSWires] {
-    odb::dbSWire_destroy $special
-  }
-  $net clearSpecial
+# Read the new wiring over the block
+# A DEF read to update the floorplan replaces the wires of the nets that it
+# lists and leaves every other net as it is.
+set wiring [open $scratch.wires.def]
+set violations [lindex [gets $wiring] 2]
+close $wiring
+read_def -floorplan_initialize $scratch.wires.def
+set unrouted 0
+foreach net $changed {
   if {[$net getWire] eq "NULL"} {
-    error "ECO: [$net getName] lost its wires"
+    incr unrouted
   }
 }
+puts "ECO: route of [llength $changed] nets took [expr {[clock seconds] - $route_start}] s,\
+  $violations violations, $unrouted unrouted"
+
+# Check the result
 global_connect
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {$violations > 0} {
+  error "ECO: $violations routing violations remain, see $::env(REPORTS_DIR)/eco_drc.rpt"
+}
 
 # Report the misses after the ECO
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_routed.odb
 annotate_extraction $::env(RESULTS_DIR)/5_3_eco_routed.odb $::env(RESULTS_DIR)/5_3_eco_after.spef
 report_misses "after"
 puts "ECO: took [expr {[clock seconds] - $start}] s"
-if {$violations > 0} {
-  error "ECO: $violations routing violations remain, see $::env(REPORTS_DIR)/eco_drc.rpt"
-}
