@@ -10,6 +10,32 @@ set ::clock_tree_built 1
 source $::env(TRENC_SDC)
 set_propagated_clock [all_clocks]
 
+# Hold the port budgets of mode shift too
+# Mode shift budgets every input against the scan clock at its mean arrival,
+# with no minimum delay, and the scan clock reaches the trace and debug
+# registers through their clock gates, later than that mean. Mode func
+# budgets the same inputs against their own divided clocks, so the flow,
+# which reads mode func, left their hold in shift unrepaired: sign-off found
+# 42 endpoints from trc_ready, dbg_in_* and dbg_out_ready short by up to
+# 33 ps at FF (run full-14). A second minimum budget of 0 against clk_core at
+# its mean arrival puts the same check into this stage. In mode func the
+# divided clocks rise with clk_core, so the check's edges are those of shift.
+set shift_hold_inputs [get_ports {trc_ready dbg_in_valid dbg_in_data[*] dbg_out_ready}]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay $shift_hold_inputs
+puts "ECO: [llength $shift_hold_inputs] inputs also budgeted for hold against clk_core, as in mode shift"
+
+# Free the buffer channels' mouths for the fill
+# The placement blockages at the channels' mouths (flow/macros.tcl) keep fill
+# cells out too, and the row pieces between a blockage and the cells beyond
+# it then held n-wells that reached no tap (run full-14, ten rows). Every
+# cell is placed by now, and cells that this stage adds are few, so the
+# blockages go before the fill.
+set blockages [$block getBlockages]
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+puts "ECO: [llength $blockages] placement blockages removed before the fill"
+
 # Extract the routed wires in a session of its own
 # Extraction rewrites every net's wires in the database, and a GDS written
 # after it lost 8 M2 shapes (runs eco-02). This session, whose database goes
@@ -27,6 +53,18 @@ proc annotate_extraction {database spef} {
   }
 }
 
+# Clock sinks over the specification's clock pin slew limit (ps)
+set ::trenc_clock_slew_limit 60.0
+proc stranded_clock_sinks {limit} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
 # Report the worst slacks and the slew and load misses
 proc report_misses {label} {
   foreach corner $::env(CORNERS) {
@@ -36,6 +74,8 @@ proc report_misses {label} {
   }
   puts [format "ECO: %s, %d slew and %d load misses" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts [format "ECO: %s, %d clock sinks over %.0f ps of slew" $label \
+    [llength [stranded_clock_sinks $::trenc_clock_slew_limit]] $::trenc_clock_slew_limit]
 }
 
 # Time the routed wires
@@ -53,7 +93,18 @@ if {[info exists ::env(TRENC_ECO_CHANGE)] && $::env(TRENC_ECO_CHANGE) ne ""} {
     error "ECO: change script $change is missing"
   }
 }
-if {$change eq "" && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+# Find clock sinks over the clock pin slew limit
+# The tree builder clusters leaf sinks without regard to the macros, so one
+# leaf net can take sinks on both sides of a register file, and its route
+# then goes round the macro: two sinks of one leaf net of clk_trc, 59 um
+# apart, read 129 ps of slew at SS on a 185 um route (run full-14), against
+# the specification's 60 ps. Repair leaves clock nets alone, so each such
+# sink moves to the nearest other leaf net of its own tree, whose latency the
+# tree builder balanced with the first one's. The slow corner's slew bounds
+# the typical one that sign-off judges.
+set stranded [stranded_clock_sinks $::trenc_clock_slew_limit]
+
+if {$change eq "" && [llength $stranded] == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
   puts "ECO: nothing to repair, the routed database is kept"
   return
@@ -85,6 +136,54 @@ foreach net [$block getNets] {
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Move each stranded clock sink to the nearest other leaf of its tree
+# The leaf nets are named clknet_leaf_N_TREE by the tree builder.
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+foreach pin $stranded {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} {
+    puts "ECO: [get_full_name $pin] is on [$net getName], which is no leaf net, and stays"
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach other [$block getNets] {
+    if {$other eq $net || ![string match "clknet_leaf_*_$tree" [$other getName]]} {
+      continue
+    }
+    set driver [leaf_driver $other]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "ECO: [get_full_name $pin] has no other leaf of $tree and stays"
+    continue
+  }
+  lassign [[leaf_driver $net] getAvgXY] found driver_x driver_y
+  set micron [$block getDbUnitsPerMicron]
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "ECO: %s moved from %s (driver %.1f um away) to %s (driver %.1f um away)" \
+    [get_full_name $pin] [$net getName] [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($micron)}] \
+    [$best getName] [expr {$best_distance / double($micron)}]]
 }
 
 # Make the scripted change
@@ -153,6 +252,17 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: [llength $changed] nets changed, their wires removed, at [expr {[clock seconds] - $start}] s"
+
+# Keep the routed database when repair changed no net
+# Repair can find nothing it may change, as on a clock net, and the router
+# takes no empty guide file (GRT-0253). What still misses is reported and
+# left to sign-off.
+if {[llength $changed] == 0} {
+  global_route -end_incremental -allow_congestion
+  puts "ECO: no net changed, the routed database is kept"
+  report_misses "after"
+  return
+}
 
 # Route the changed nets globally
 global_route -end_incremental -allow_congestion
