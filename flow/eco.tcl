@@ -280,51 +280,172 @@ if {$unguided > 0} {
   error "ECO: $unguided changed nets have no global route"
 }
 
-# Route the changed nets in a scratch session
+# Route nets in a scratch session
 # The scratch session reads the patched block from DEF and holds every other
-# net as special wires, so that the router's passes see only the changed
-# nets. Their new wiring comes back as a DEF of those nets alone.
-set scratch $::env(RESULTS_DIR)/5_3_eco_scratch
-write_def $scratch.def
-set guides [open $scratch.guide w]
-foreach net $changed {
-  puts $guides [$net getName]
-  puts $guides "("
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    puts $guides "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+# net as special wires, so that the router's passes see only the nets given.
+# Their new wiring comes back as a DEF of those nets alone, and a DEF read to
+# update the floorplan replaces the wires of the nets that it lists and
+# leaves every other net as it is. Returns the router's violation count.
+proc scratch_route {nets scratch} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  puts $guides ")"
+  write_def $scratch.def
+  set guides [open $scratch.guide w]
+  set names {}
+  foreach net $nets {
+    lappend names [$net getName]
+    puts $guides [$net getName]
+    puts $guides "("
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      puts $guides "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $guides ")"
+  }
+  close $guides
+  set names_file [open $scratch.nets w]
+  puts $names_file $names
+  close $names_file
+  set ::env(TRENC_ECO_JOB) route
+  set ::env(TRENC_ECO_DEF) $scratch.def
+  set ::env(TRENC_ECO_GUIDES) $scratch.guide
+  set ::env(TRENC_ECO_NETS) $scratch.nets
+  set ::env(TRENC_ECO_WIRES) $scratch.wires.def
+  set ::env(TRENC_ECO_DRC) $scratch.drc.rpt
+  exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $::env(PROJECT_DIR)/flow/eco_extract.tcl >@ stdout 2>@ stderr
+  set wiring [open $scratch.wires.def]
+  set violations [lindex [gets $wiring] 2]
+  close $wiring
+  read_def -floorplan_initialize $scratch.wires.def
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      error "ECO: [$net getName] is unrouted after the scratch route"
+    }
+  }
+  return $violations
 }
-close $guides
-set names [open $scratch.nets w]
-puts $names [dict keys $changed_names]
-close $names
-set ::env(TRENC_ECO_JOB) route
-set ::env(TRENC_ECO_DEF) $scratch.def
-set ::env(TRENC_ECO_GUIDES) $scratch.guide
-set ::env(TRENC_ECO_NETS) $scratch.nets
-set ::env(TRENC_ECO_WIRES) $scratch.wires.def
-set ::env(TRENC_ECO_DRC) $::env(REPORTS_DIR)/eco_drc.rpt
-set route_start [clock seconds]
-exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-  $::env(PROJECT_DIR)/flow/eco_extract.tcl >@ stdout 2>@ stderr
 
-# Read the new wiring over the block
-# A DEF read to update the floorplan replaces the wires of the nets that it
-# lists and leaves every other net as it is.
-set wiring [open $scratch.wires.def]
-set violations [lindex [gets $wiring] 2]
-close $wiring
-read_def -floorplan_initialize $scratch.wires.def
-set unrouted 0
-foreach net $changed {
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
+# Check the routed block around the given nets, with every net a regular net
+# The router in the scratch session holds the other nets as special wires,
+# and it does not hold its new wires to the corner spacing of M2 against
+# them: sign-off found two such pairs after the first version of this stage
+# (run full-14). The router's checker, run in a session of its own on the
+# block written back, sees them. It also reports pairs that the block's
+# first route left and that sign-off does not count (159 in run full-14), so
+# only pairs with a net of this round count. Returns the names of the nets in
+# those pairs.
+proc check_round {nets scratch} {
+  set block [ord::get_db_block]
+  set margin [expr {[$block getDbUnitsPerMicron] * 2}]
+  set box ""
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      set guide_box [$guide getBox]
+      if {$box eq ""} {
+        set box [list [$guide_box xMin] [$guide_box yMin] [$guide_box xMax] [$guide_box yMax]]
+      } else {
+        lassign $box x_min y_min x_max y_max
+        set box [list [expr {min($x_min, [$guide_box xMin])}] [expr {min($y_min, [$guide_box yMin])}] \
+          [expr {max($x_max, [$guide_box xMax])}] [expr {max($y_max, [$guide_box yMax])}]]
+      }
+    }
   }
+  lassign $box x_min y_min x_max y_max
+  set box [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
+  write_db $scratch.check.odb
+  set ::env(TRENC_ECO_JOB) check
+  set ::env(TRENC_ECO_DB) $scratch.check.odb
+  set ::env(TRENC_ECO_BOX) $box
+  set ::env(TRENC_ECO_DRC) $scratch.check.rpt
+  file delete $scratch.check.rpt
+  exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $::env(PROJECT_DIR)/flow/eco_extract.tcl >@ stdout 2>@ stderr
+  file delete $scratch.check.odb
+  if {![file exists $scratch.check.rpt]} {
+    error "ECO: the routing check wrote no report"
+  }
+  lassign [violation_nets $scratch.check.rpt $nets] pairs others names
+  puts "ECO: check of ([join $box {, }]) found $pairs violations on this round's nets and $others elsewhere"
+  return $names
 }
-puts "ECO: route of [llength $changed] nets took [expr {[clock seconds] - $route_start}] s,\
-  $violations violations, $unrouted unrouted"
+
+# Read a router's violation report
+# Returns the count of violations with a net of the given nets, the count of
+# the others, and the names of the nets in the first kind.
+proc violation_nets {file nets} {
+  set round_names [dict create]
+  foreach net $nets {
+    dict set round_names [$net getName] 1
+  }
+  set report [open $file]
+  set found [dict create]
+  set pairs 0
+  set others 0
+  while {[gets $report line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    set pair_nets {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend pair_nets $name
+    }
+    set ours 0
+    foreach name $pair_nets {
+      if {[dict exists $round_names $name]} {
+        set ours 1
+      }
+    }
+    if {$ours} {
+      incr pairs
+      foreach name $pair_nets {
+        dict set found $name 1
+      }
+    } else {
+      incr others
+    }
+  }
+  close $report
+  return [list $pairs $others [dict keys $found]]
+}
+
+# Route the changed nets, then the nets of each violation that the router or
+# the check finds, with their first guides, for up to three rounds
+set scratch $::env(RESULTS_DIR)/5_3_eco_scratch
+set route_nets $changed
+set round 1
+while {1} {
+  set route_start [clock seconds]
+  set violations [scratch_route $route_nets $scratch]
+  puts "ECO: round $round, route of [llength $route_nets] nets took [expr {[clock seconds] - $route_start}] s,\
+    $violations violations"
+  # A violation against a held net stays for the router, which cannot move
+  # that net (a short with one in run full-13), so both nets go to the next
+  # round, as do the nets of each violation that the check finds.
+  set names [check_round $route_nets $scratch]
+  if {$violations > 0} {
+    lassign [violation_nets $scratch.drc.rpt $route_nets] pairs others router_names
+    set names [lsort -unique [concat $names $router_names]]
+  }
+  if {[llength $names] == 0} {
+    break
+  }
+  if {$round == 3} {
+    error "ECO: violations remain after $round rounds, see $scratch.drc.rpt and $scratch.check.rpt"
+  }
+  set route_nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getGuides]] == 0} {
+      error "ECO: net $name of a violation has no global route to route it again"
+    }
+    lappend route_nets $net
+  }
+  incr round
+}
 
 # Check the result
 global_connect
@@ -332,9 +453,6 @@ if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {$violations > 0} {
-  error "ECO: $violations routing violations remain, see $::env(REPORTS_DIR)/eco_drc.rpt"
-}
 
 # Report the misses after the ECO
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_routed.odb

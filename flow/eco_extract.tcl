@@ -9,6 +9,13 @@ if {$::env(TRENC_ECO_JOB) eq "extract"} {
   exit
 }
 
+# Check the routing of a box of the block
+if {$::env(TRENC_ECO_JOB) eq "check"} {
+  read_db $::env(TRENC_ECO_DB)
+  drt::check_drc -box $::env(TRENC_ECO_BOX) -output_file $::env(TRENC_ECO_DRC)
+  exit
+}
+
 # Read the patched block from its DEF
 # The routed database keeps the access points of the block's first route,
 # and a route on it with held nets crashed while writing them back (runs
