@@ -129,7 +129,7 @@ global_connect
 set tech [ord::get_db_tech]
 set micron [$tech getDbUnitsPerMicron]
 set spacings {}
-foreach name {M5 M6} {
+foreach name {M5 M6 M7} {
   set layer [$tech findLayer $name]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $micron}]
 }
