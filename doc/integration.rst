@@ -9,12 +9,10 @@ Registers*, and the design in *Towanda-TRENC Specification*. This note gives
 what you need to place the block, hook it up and close timing and power
 around it.
 
-Every figure names the run that made it. The pin positions come from run
-full-12, the block of the current flow. Run full-07 is the last block that was
-routed and signed off (SIGNOFF PASS), and where a clock, scan, power or timing
-figure names it, run full-12 did not give that figure in time. Run full-07
-placed the retire pins before they were grouped by lane, so its pin positions
-differ from the tables below.
+Every figure names the run that made it. They come from run full-15, the
+release run of Release 1.0 on a clean checkout, whose views ``make readback``
+read back as described here. Its pins are where the floorplan stage of the
+current flow puts them, as in runs full-12 to full-14.
 
 
 Outline and pins
@@ -39,7 +37,7 @@ fourth M5 track (0.192 um), with four pitches (0.768 um) between groups. A pin
 that would fall on an M5 power strap moves by whole tracks away from the
 centre until it is clear, so a step can be up to 0.624 um there.
 
-.. list-table:: North edge, M5, run full-12
+.. list-table:: North edge, M5, run full-15
    :header-rows: 1
    :widths: 12 52 8 10 10 8
 
@@ -92,7 +90,7 @@ The trace pins lie west of the buffer macros and the debug pins east of them,
 on adjacent M5 tracks. The placer orders the pins inside each group, and the
 abstract gives every position.
 
-.. list-table:: South edge, M5, run full-12
+.. list-table:: South edge, M5, run full-15
    :header-rows: 1
    :widths: 12 52 8 10 10 8
 
@@ -124,7 +122,7 @@ East and west edges
 Both side groups lie in the south band, below the dictionary macros, which
 start at y 45.648 um.
 
-.. list-table:: East and west edges, M4, run full-12
+.. list-table:: East and west edges, M4, run full-15
    :header-rows: 1
    :widths: 12 52 8 10 10 8
 
@@ -166,7 +164,7 @@ Supply pins and blockages
 ``VDD`` and ``VSS`` are the block's top straps, each 20 horizontal M6
 rectangles 0.288 um wide, from x 1.080 to 161.946 um at a pitch of 5.4 um.
 The first ``VSS`` strap is centred at y 1.593 um and the first ``VDD`` strap
-at y 1.977 um. In run full-07 the abstract blocked the implant layers and M1 to M7 over
+at y 1.977 um. In run full-15 the abstract blocks the implant layers and M1 to M7 over
 the whole outline, so your signals cross the block on M8 and above, and your
 grid must reach the M6 straps through that M7 blockage.
 
@@ -204,7 +202,7 @@ the mean insertion delay of the block's own domain as source latency. In a
 parent that clocks both sides from one tree, balance the far registers to the
 block's ``clk_core`` pin plus that delay.
 
-.. list-table:: Insertion delay in ps, run full-07
+.. list-table:: Insertion delay in ps, run full-15
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -214,30 +212,33 @@ block's ``clk_core`` pin plus that delay.
      - FF, source latency
      - FF, registers
    * - ``clk_core``
-     - 271.4
-     - 274.1 to 334.2
-     - 162.3
-     - 161.0 to 210.9
+     - 269.5
+     - 273.0 to 325.0
+     - 159.7
+     - 160.0 to 201.6
    * - ``clk_trc``
-     - 278.6
-     - 285.9 to 329.9
-     - 163.1
-     - 164.2 to 203.6
+     - 286.9
+     - 292.9 to 347.0
+     - 167.5
+     - 167.3 to 213.4
    * - ``clk_dbg``
-     - 247.6
-     - 263.1 to 264.4
-     - 150.1
-     - 159.1 to 160.4
+     - 286.9
+     - 304.2 to 306.3
+     - 178.1
+     - 188.2 to 190.3
    * - ``clk_ts``
-     - 91.7
-     - not recorded
-     - 52.9
-     - not recorded
+     - 90.5
+     - 98.2 to 99.7
+     - 52.3
+     - 55.9 to 57.8
 
 The register ranges come from the clock report (``make clock-report``), which
 takes the late arrival at every clock pin with the SDC's derates. The source
 latency is the mean arrival that the port budgets count from, as the flat
-netlist gives it with its parasitics in a fresh timing session.
+netlist gives it with its parasitics in a fresh timing session (the flat step
+of ``make readback``). The register files' clock pins are listed apart: the
+latest, on ``clk_trc``, is at 364.9 ps at SS, which is the insertion delay that
+the clock report holds to 420 ps.
 
 
 Resets
@@ -399,11 +400,14 @@ retire port and ``div_phase`` against ``core_far`` and ``ts_gray`` against
 port budgets above, with the setup uncertainty of ``trace_far`` and
 ``debug_far`` applied on the paths into the block.
 
-The model reads more slack than the flat netlist at every port. In run full-07
-the largest difference was 130.4 ps, at the hold check of ``trc_valid`` at SS,
-and the model's worst retire port slack was +150.7 ps against +113.5 ps flat.
-The model carries no on-chip variation inside the block, and a clock-to-output
-arc keeps only the longest path through the block. Close your final timing on
+The model and the flat netlist were compared port by port, at SS and FF, in
+run full-15. The largest difference on an interface was 136.6 ps, at the hold
+check of ``trc_valid`` at SS (the model reads more slack), and 253.0 ps at the
+bound of ``rst_trc_n``. At SS the model's worst retire port setup slack was
++122.3 ps against +128.5 ps flat, and its worst retire hold slack +97.1 ps
+against +55.1 ps flat. The model carries no on-chip variation inside the
+block, and a clock-to-output arc keeps only the longest path through the block.
+Close your final timing on
 the netlist with its parasitics, or keep that margin. The 25 reserved or
 constant debug bits, ``test_mode`` and ``scan_en`` have no arcs.
 
@@ -430,10 +434,10 @@ mode every clock gate is open and the timestamp register takes ``clk_core``.
 Hold ``test_mode`` at 0 in functional operation.
 
 A chain's length follows the flop count and its membership follows placement.
-The table is the chain report of run full-07, which ``make scan-flush`` checks
+The table is the chain report of run full-15, which ``make scan-flush`` checks
 by shifting a pattern through every chain of the final netlist.
 
-.. list-table:: Scan chains, run full-07
+.. list-table:: Scan chains, run full-15
    :header-rows: 1
    :widths: 15 25 25 35
 
@@ -441,31 +445,30 @@ by shifting a pattern through every chain of the final netlist.
      - flops
      - lockup latches
      - data at ``scan_out``
-   * - 0 to 8
+   * - 0 to 6
      - 444 each
      - 0
      - not inverted
-   * - 9
+   * - 7
      - 444
      - 1
      - not inverted
-   * - 10 to 12
+   * - 8 to 10
      - 444 each
      - 0
      - not inverted
-   * - 13
-     - 443
-     - 0
-     - inverted
-   * - 14
-     - 444
-     - 0
-     - not inverted
-   * - 15
+   * - 11
      - 444
      - 2
      - not inverted
-
+   * - 12 to 14
+     - 444 each
+     - 0
+     - not inverted
+   * - 15
+     - 443
+     - 0
+     - inverted
 
 Power
 =====
@@ -474,16 +477,17 @@ Static IR drop inside the block is held to 3% of 0.63 V per rail (18.9 mV),
 assuming 3 mW for each of the 12 register files. This is the block's share
 only. Your grid adds its own drop in series, so budget it separately.
 
-.. list-table:: Power and IR drop, run full-07
+.. list-table:: Power and IR drop, run full-15
    :header-rows: 1
    :widths: 50 50
 
    * - figure
      - value
    * - power on the testbench's sustained workload, typical corner
-     - 105.1 mW, of which 90.9 mW in the register files
+     - 104.9 mW; the instance table of the same analysis gives the 12
+       register files 54.9 mW of the 68.9 mW that it assigns to instances
    * - static IR drop, worst rail, at that power
-     - 0.93% (6.5 mV)
+     - 0.70% (4.89 mV) on ``VDD``, 0.62% on ``VSS``
 
 
 Hand-off views
@@ -537,8 +541,8 @@ are written by the timer from them, so they carry the resolved port budgets
 but not the comments.
 
 Note that in an OpenROAD or OpenSTA session of your own, mode ``shift`` shows
-a hold miss at some ``scan_out`` pins (-103.1 ps at ``scan_out[2]`` in run
-full-07, against +86.1 ps at sign-off). The case analysis that holds
+a hold miss at some ``scan_out`` pins (-99.4 ps at ``scan_out[2]`` in run
+full-15, against +93.9 ps at sign-off). The case analysis that holds
 ``test_mode`` at 1 disables the arc through each clock gate, so the scan clock
 copies at the gate outputs start at 0 ps and lose the tree delay ahead of the
 gates.
@@ -547,8 +551,9 @@ gates.
 Figures
 =======
 
-The figures below come from run full-07, the routed block with extracted
-parasitics, which signed off. The limits are those of *Towanda-TRENC
+The figures below come from run full-15, the routed block with extracted
+parasitics, whose sign-off run ended SIGNOFF OPEN with only the one-segment
+rate open. The limits are those of *Towanda-TRENC
 Specification*.
 
 .. list-table::
@@ -557,16 +562,16 @@ Specification*.
 
    * - figure
      - target
-     - run full-07
+     - run full-15
    * - die outline
      - about 1.5:1
      - 163.066 x 109.484 um
    * - utilization of the core, macros and taps included
      - 54% at start
-     - 57.7% after routing
+     - 58.6% after routing
    * - placed cells
      - about 48,000
-     - 47,803 (42,551 after synthesis)
+     - 49,000 (42,551 after synthesis)
    * - output FIFO depth
      - 16 to 28 entries
      - 16 entries
@@ -575,20 +580,20 @@ Specification*.
      - 0.64%
    * - setup slack, ``func``, SS
      - 0 ps or more
-     - +11.9 ps
+     - +18.5 ps
    * - hold slack, ``func``, SS, TT and FF
      - 0 ps or more
-     - +35.5, +21.0 and +11.3 ps
+     - +35.7, +20.0 and +12.0 ps
    * - setup and hold slack, ``shift``
      - 0 ps or more
-     - +1,811.4 ps setup, hold as in ``func``
+     - +1,649.0 ps setup, hold as in ``func``
    * - skew between ``clk_core`` and ``clk_trc``, ``clk_dbg`` at exchanging
        flops
      - 80 ps at most
-     - 33.9 and 30.4 ps at SS, 21.5 and 18.6 ps at FF
+     - 49.5 and 20.6 ps at SS, 32.1 and 21.5 ps at FF
    * - static IR drop per rail
      - 3% at most
-     - 0.93%
+     - 0.70%
    * - branches per core cycle, workload run
      - 4
      - 4.000

@@ -5,7 +5,7 @@ Setup is at SS (0.63 V, 100 C) with 5% OCV derates (10% on the register-file mac
 setup uncertainty; hold is the worst of the sign-off corners. The place runs are timed with ideal
 clocks after global placement. Overflow is the global router's, DRC the detailed router's count.
 Utilization is the standard-cell and macro area over the core. ``signoff.csv`` holds the main
-figures of full-07 and is written by ``signoff run signoff/trenc.toml --record``.
+figures of full-15 and is written by ``signoff run signoff/trenc.toml --record``.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +154,38 @@ figures of full-07 and is written by ``signoff run signoff/trenc.toml --record``
      - not counted
      - not run
 
+   * - full-13
+     - b1a1210 (clock M5 to M7); ECO stage of d2afd80
+     - detailed routing, 0 violations; ECO stage stopped (GRT-0253); continued at d2afd80 to sign-off, SIGNOFF OPEN
+     - +18.5 (d2afd80)
+     - 0
+     - func +12.0 (FF); shift +12.0 (FF)
+     - 0
+     - 0
+     - 49,000
+     - 58.6%
+   * - full-14
+     - c6c5e2a (clock M5 and M6); ECO stages of f73a08b and 090cad0
+     - GDS and sign-off: SIGNOFF FAIL, then FAIL (routing), then OPEN with three clock report misses
+     - +13.5, then +13.7
+     - 0
+     - shift -33.4 (FF), then func +9.6 (FF)
+     - 0
+     - 0
+     - not counted
+     - not counted
+   * - full-15
+     - d2afd80, clean checkout, release run
+     - GDS and sign-off, SIGNOFF OPEN (goal open); ``--release`` FAIL (goal)
+     - +18.5
+     - 0
+     - func +12.0 (FF); shift +12.0 (FF)
+     - 0
+     - 0
+     - 49,000
+     - 58.6%
 
-Runs full-08 to full-12 are in the record full-08. The ECO attempts are in eco-01 to eco-03, and the tree fixes in cts-01 and cts-02. The
+Runs full-08 to full-12 are in the record full-08, full-13 and full-14 in the record full-13, the
+release run full-15 in release-01, its read-back in handoff-03 and the ECO stage shown on a change
+in eco-04. The ECO attempts are in eco-01 to eco-03, and the tree fixes in cts-01 and cts-02. The
 sign-off results of full-05 to full-07 are in their records.

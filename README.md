@@ -10,42 +10,40 @@ divided clocks, an asynchronous timestamp clock (`clk_ts`), and a scan shift mod
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed block of run full-07: the dictionary row of four face-to-face macro
-pairs across the middle, the buffer pairs at the south edge, retire pins north and trace and
-debug pins south. It predates the centred retire pin group.
+The picture is the routed block of run full-15: the dictionary row of four face-to-face macro
+pairs across the middle, the buffer pairs at the south edge, the retire pin group centred on the
+north edge and the trace and debug pins south.
 
 ## Status
 
-This commit is **not signed off**. The last block that signed off is run full-07 (SIGNOFF PASS
-at commit 7834f39, repeated from a clean checkout of 225071f), and the targets table below is
-that run's, at the flow of that commit. Since then:
+Release 1.0 is commit d2afd80, and run full-15 is its release run: `make signoff NUM_CORES=7` on
+a clean checkout of that commit. It ends **SIGNOFF OPEN**: every check of the sign-off command
+passes or has nothing to judge, and the one item that fails is the one-segment goal listed in
+`signoff/pending`. The project's own checks on the final database (scan flush, four-state reset,
+clock report, final report) all pass. `signoff run signoff/trenc.toml --release`, which admits
+nothing open, fails on that goal, so the block is **not signed off** (runs release-01). The
+figures below are those of full-15 and of `runs/signoff.csv`, which it wrote.
+
+Closed since full-07, the last block that signed off (SIGNOFF PASS at commit 7834f39):
 
 - the outline is a fixed figure in the flow (die 163.066 x 109.484 um, 17,853 um2, the locked
-  goal), so a netlist change can no longer move it;
+  goal);
 - the retire port is a designed pin group centred on the north edge, lanes 0 to 3 west to east
-  on every fourth M5 track (doc/integration.rst gives every position);
-- `set_max_fanout 32` is in both mode SDCs and `timing.max_fanout` in `signoff/trenc.toml`, so
-  sign-off judges fanout;
-- the crossing bounds of mode `func` name the pins they cover (the synchronizer inputs, the
-  capture registers' scan inputs, the lockup latches) instead of whole clock pairs;
-- the bench catches mutant 7 with a test-mode capture phase, tests the sync counter's
-  saturation at 65,535, and measures the sustained rate at the reset configuration;
-- five planted faults hold the scan flush, the four-state reset simulation, the floorplan
-  check and the clock report to failing (`[[fault]]` in `signoff/trenc.toml`);
-- `make readback` reads the hand-off views back as a parent would.
+  (doc/integration.rst gives every position);
+- `set_max_fanout 32` is in both mode SDCs and `timing.max_fanout` in `signoff/trenc.toml`;
+- the crossing bounds of mode `func` name the pins they cover;
+- the bench catches mutant 7, tests the sync counter's saturation, and measures the sustained
+  rate at the reset configuration;
+- five planted faults hold the scan flush, the four-state reset simulation, the floorplan check
+  and the clock report to failing (`[[fault]]` in `signoff/trenc.toml`);
+- the ECO stage routes what it changes, in a scratch session read from DEF, checks the result
+  with every net regular and routes the nets of each violation again (runs eco-04);
+- the ECO stage also repairs the hold of mode `shift` at the trace and debug inputs, moves clock
+  sinks over the clock pin slew limit to a nearer leaf of their tree, and frees the channel
+  mouths before the fill (runs full-13);
+- the hand-off views of full-15 were read back as a parent would (runs handoff-03).
 
-The centred pin group made the block harder to route. In runs full-08 to full-11 the first
-global route overflowed at one gcell, the top corner of a buffer macro's pin edge, and the
-incremental route after repair stopped there (runs full-08). Placement blockages at the buffer
-channels' mouths (commit e8547ed) removed the overflow in run full-12, but its global route is
-still 14% longer than full-07's (508,818 um against 446,075 um), and its detailed routing was
-still at 2,221 violations after its third pass when it was stopped. So there is no routed block, sign-off run or
-hand-off view of the current flow, and the closure figures asked of it (routed skew per domain,
-worst setup endpoints after, `rt_` slack after, the north band after routing) are not measured.
-The tree stage of full-08 and full-09 gave skews of 23.9 ps (`clk_core`) and 20.8 to 25.1 ps
-(`clk_trc`) against 29.6 and 36.9 ps in full-07 (runs full-08).
-
-Items open in `signoff/pending`:
+Open, each in `signoff/pending`:
 
 - The loop that closes one segment every cycle, with periodic syncs at the reset configuration,
   runs at 3.860 branches a cycle (bench run workload, `FIGURE
@@ -55,63 +53,59 @@ Items open in `signoff/pending`:
   never drains. Meeting it needs an RTL change to the packetizer's intake. Streams within the
   sustained-rate rule run at 4.000 branches a cycle at the reset configuration (`FIGURE
   retire_branches_per_cycle`).
-- The ECO stage routes no change. In its own session the detailed router crashes on
-  write-back; a scratch session from DEF routed a change clean on the flow's example design
-  only (runs eco-03). The stage keeps the routed database when nothing misses.
+- The closure aim of +38 ps of setup at SS and of routed skew within 10 ps of the tree stage's
+  is not reached: +18.5 ps, with routed skew 52.0, 54.1 and 2.1 ps against 28.6, 26.7 and
+  1.2 ps at the tree stage (`clk_core`, `clk_trc`, `clk_dbg`, SS). The worst paths are one
+  family, from `u_path_builder.status_enabled` to the 15 bits of `start_address_q`: about
+  1,000 ps of logic, with the launch clocked 40 ps after the capture at SS (26 ps after clock
+  reconvergence pessimism). These are within the specification's targets, which are met.
 
-Figures of full-07, at the flow of commit 7834f39 (from `make signoff SIGNOFF_ARGS=--record`,
-which wrote `runs/signoff.csv`):
+Figures of full-15, commit d2afd80, from `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` on a
+clean checkout:
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| `clk_core` 1111 ps, setup at SS, 5% OCV, 3% uncertainty | +11.9 ps; +187.1 ps at TT | full-07 | met |
-| hold at SS, TT and FF, 8 ps uncertainty, mode `func` | +35.5, +21.0, +11.3 ps | full-07 | met |
-| scan shift 5000 ps, mode `shift` | setup +1,811 ps; hold +35.5 ps SS, +11.3 ps FF | full-07 | met |
-| insertion delay at most 350 ps (`clk_core`), 420 ps (divided) | 334.2, 329.9 (`clk_trc`), 264.4 (`clk_dbg`) ps at SS | full-07, `make clock-report` | met |
-| skew within each domain at most 80 ps | 60.0 (`clk_core`), 44.0 (`clk_trc`), 1.2 (`clk_dbg`) ps at SS | full-07 | met |
-| skew between `clk_core` and each divided clock at exchanging flops, at most 80 ps | 33.9 (`clk_trc`), 30.4 (`clk_dbg`) ps at SS; 21.5 and 18.6 at FF | full-07 | met |
-| clock pin slew (sign-off) at most 60 ps | 22.9 ps | full-07 | met |
-| slew at most 320 ps | no pin over | full-07 | met |
-| about 48,000 cells | 47,803 placed cells besides macros, taps and fillers (4,733 of them hold buffers); 42,551 synthesized | full-07 | met |
-| SLVT at most 25% of cells | 0.64% | full-07, `make final-report` | met |
-| utilization 54%, about 1.5:1 | 54% target for the outline; 57.7% of the core with macros and taps after routing; die 163.066 x 109.484 um | full-07 | reported |
-| static IR drop at most 3% per rail | 0.93% (6.5 mV), 3 mW per SRAM | full-07 | met |
-| routing on M7 and below, DRC, LVS, antennas | 0 router violations; the kit's deck, run on 38 of the die's 187 windows, found nothing outside the 15 rules that stock blocks break too (those markers are not judged); LVS traced metal to pins (the kit has no LVS deck); the kit has no antenna rules | full-07 | met as far as checked |
-| four branches a cycle sustained | `FIGURE retire_branches_per_cycle 4.000` at the reset configuration (SYNC_PERIOD 256) | bench run workload, bench-01 | met |
-| one segment a cycle with periodic syncs, 256/257 of four | 3.860 | bench run workload, bench-01 | open |
-| one beat a trace cycle when saturated | `FIGURE trace_beats_per_cycle 1.000` | bench run workload | met |
-| testbench on RTL, coverage 90% | 16 of 16 items pass; 100% of lines and of branches | `signoff` bench, coverage, this commit's bench | met |
-| mutants: 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors 16, 23 and 108 with their reasons in bench-01) | `signoff` mutants, this commit's bench | met |
-| bench on both netlists from random starts | 24 of 24 pass | `signoff` gatesim | met |
-| scan shift through every chain | 16 chains of 443 to 444 flops, all pass | `make scan-flush` on the final database | met |
-| no control output unknown after reset (four-state) | pass on the final netlist | `make reset-x` | met |
-
-
-The bench, coverage, mutant and gate-level rows were run again on this commit's RTL and bench
-(`signoff run --only bench,coverage,mutants,gatesim`, all PASS); the gate-level run used the
-netlists of full-07's flow.
+| `clk_core` 1111 ps, setup at SS, 5% OCV, 3% uncertainty | +18.5 ps | full-15 | met |
+| hold at SS, TT and FF, 8 ps uncertainty, mode `func` | +35.7, +20.0, +12.0 ps | full-15 | met |
+| scan shift 5000 ps, mode `shift` | setup +1,649 ps; hold +35.7 ps SS, +12.0 ps FF | full-15 | met |
+| insertion delay at most 350 ps (`clk_core`), 420 ps (divided) | 325.0, 364.9 (`clk_trc`), 306.3 (`clk_dbg`) ps at SS | full-15, `make clock-report` | met |
+| skew within each domain at most 80 ps | 52.0 (`clk_core`), 54.1 (`clk_trc`), 2.1 (`clk_dbg`) ps at SS | full-15, `make clock-report` | met |
+| skew between `clk_core` and each divided clock at exchanging flops, at most 80 ps | 49.5 (`clk_trc`), 20.6 (`clk_dbg`) ps at SS; 32.1 and 21.5 at FF | full-15, `make clock-report` | met |
+| clock pin slew (sign-off) at most 60 ps | 49.7 ps at TT | full-15 | met |
+| slew at most 320 ps | no pin over (worst 304.7 ps at SS) | full-15 | met |
+| about 48,000 cells | 49,000 placed cells besides macros, taps and fillers (5,214 of them hold buffers); 42,551 synthesized | full-15 | met |
+| SLVT at most 25% of cells | 0.64% | full-15, `make final-report` | met |
+| utilization 54%, about 1.5:1 | 54% target for the outline; 58.6% of the core with macros and taps after routing; die 163.066 x 109.484 um | full-15 | reported |
+| static IR drop at most 3% per rail | 0.70% (4.89 mV) VDD, 0.62% VSS, 3 mW per register file | full-15 | met |
+| routing on M7 and below, DRC, LVS, antennas | 0 router violations; the kit's deck, run on 38 of the die's 187 windows, found nothing outside the 15 rules that stock blocks break too (those markers are not judged); LVS traced metal to pins (the kit has no LVS deck); the kit has no antenna rules | full-15 | met as far as checked |
+| four branches a cycle sustained | `FIGURE retire_branches_per_cycle 4.000` at the reset configuration (SYNC_PERIOD 256) | full-15, bench run workload | met |
+| one segment a cycle with periodic syncs, 256/257 of four | 3.860 | full-15, bench run workload | open |
+| one beat a trace cycle when saturated | `FIGURE trace_beats_per_cycle 1.000` | full-15, bench run workload | met |
+| testbench on RTL, coverage 90% | 16 of 16 items pass; coverage 4 of 4 items pass | full-15, `signoff` bench, coverage | met |
+| mutants: 85% of 30, 70% of 20 in control | pass; survivors 16, 23 and 108 with their reasons in bench-01 | full-15, `signoff` mutants | met |
+| bench on both netlists from random starts | 24 of 24 pass | full-15, `signoff` gatesim | met |
+| scan shift through every chain | 16 chains of 443 to 444 flops, all pass | full-15, `make scan-flush` | met |
+| no control output unknown after reset (four-state) | pass on the final netlist | full-15, `make reset-x` | met |
+| power on the workload | 104.9 mW at TT | full-15 | reported |
 
 What this does not cover:
 
 - The register files have a typical-only timing model and no layout, so every path through them,
   their power and the IR drop are estimates.
-- `make signoff` on this commit was not run to its end; the runs that tried are in `runs/`.
-  The release run that the hand-off asks for (`make signoff`, then `signoff run
-  signoff/trenc.toml --release` on a clean checkout) was not run, and would not pass while
-  `signoff/pending` holds the one-segment rate.
+- The deck ran on 38 of 187 windows of the die, as sign-off draws them.
 
-The runs are recorded in `runs/runs.rst`, and the congestion map of the routed block of full-07
+The runs are recorded in `runs/runs.rst`, and the congestion map of the routed block of full-15
 is `runs/congestion.png`.
 
 ## Release 1.0
 
-Release 1.0 has **not been made**. It needs a clean checkout of the release commit, `make signoff
-NUM_CORES=7` and then `signoff run signoff/trenc.toml --release`, both passing. No routed block of
-the current flow exists yet (see Status), and `--release` admits nothing open, while
-`signoff/pending` holds two items. The last signed-off block, full-07, predates the pin group and
-the fixed outline.
+Release 1.0 is commit d2afd80, and it is **not signed off**. On a clean checkout of that commit,
+`make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` (run full-15) gave SIGNOFF OPEN and passed every
+own check, and `signoff run signoff/trenc.toml --release` then failed, because the one-segment
+goal stands open (runs release-01). Later commits add records only.
 
-The hand-off views are built from the final database by these commands, into `build/handoff/`:
+Closed and open are as in Status. The hand-off views are built from the final database by these
+commands, into `build/handoff/`:
 
 | view | command |
 |---|---|
@@ -125,8 +119,8 @@ The hand-off views are built from the final database by these commands, into `bu
 | GDS to SDC in one go | `make handoff` |
 | the views read back as a parent would | `make readback` |
 
-`make readback` was last run in full on the views of full-07 (runs handoff-01). doc/integration.rst
-gives what a parent needs: pins by edge, insertion delay as source latency, the divided clocks and
+`make readback` ran in full on the views of full-15 (runs handoff-03). doc/integration.rst gives
+what a parent needs: pins by edge, insertion delay as source latency, the divided clocks and
 `div_phase`, resets, port budgets, how to constrain the timing model, scan and power.
 
 Limits that the design states:
@@ -134,11 +128,9 @@ Limits that the design states:
 - the loop of one segment a cycle with periodic syncs runs at 3.860 branches a cycle, not 256/257
   of four (see Status);
 - the register file's model is typical only, so its paths, power and IR drop are estimates;
-- the ECO stage carries only changes that need no routing;
-- in a timing session of your own, mode `shift` shows a hold miss at some `scan_out` pins that
-  sign-off does not (-103.1 ps at `scan_out[2]` on the views of full-07, +86.1 ps at sign-off),
-  because the case analysis on `test_mode` disables the arcs through the clock gates there
-  (doc/integration.rst, Hand-off views).
+- in a timing session of your own, mode `shift` can show hold misses at some `scan_out` pins
+  that sign-off does not, because the case analysis on `test_mode` disables the arcs through
+  the clock gates there (doc/integration.rst, Hand-off views).
 
 ## Layout of the repository
 
