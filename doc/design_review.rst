@@ -181,3 +181,22 @@ Cases on the refined plan
      - The core domain also synchronizes ``rst_dbg_n`` and sees trace disabled
        while it is low. At power-on the three pins must be low together.
      - bench run reset_min on both netlists (sign-off gate-level simulation)
+   * - S8
+     - Found by the one-segment loop of bench run workload (3.860 branches a
+       cycle against 256/257 of four). The packetizer took no record while it
+       wrote the END and the beats of ones of a periodic sync, and the buffer
+       offers at most two records per ``clk_trc`` cycle, the dictionary's own
+       rate, so the backlog of every sync stayed in the buffer until it filled.
+     - The packetizer takes a SYNC together with the other record of its pair
+       and sends the bits ahead of it, the ones and the first body beat as
+       prefix beats ahead of the accumulator, which goes on taking two records
+       a cycle.
+     - bench run workload, run bench-02
+   * - S9
+     - Found with S8 fixed (3.981). A run of stall cycles lasts five cycles,
+       because the first group held back is missing from the writes four cycles
+       later. From the threshold of 5 entries a run emptied the segment queue,
+       and the dictionary found it empty for one cycle in every run.
+     - The threshold is 6 and the queue holds 17 entries, so a run brings the
+       queue from 6 entries to 1.
+     - bench run workload, run bench-02

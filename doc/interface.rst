@@ -212,7 +212,7 @@ the core can therefore still present groups in cycles c and c+1, and the block
 accepts both without loss. After it falls in cycle d, groups may be presented
 again from cycle d+2. A group presented against this rule is outside the
 interface, and the block does not detect it. ``rt_stall_req`` is 1 in exactly
-the cycles in which the segment queue holds 5 or more entries. It falls at the
+the cycles in which the segment queue holds 6 or more entries. It falls at the
 end of the first cycle in which the synchronized core reset is 1 and stays 0
 until the reset ends.
 
@@ -259,7 +259,8 @@ The link handles one command at a time. ``dbg_in_ready`` stays 1 between the
 command word and the data word of a write, falls at the edge that takes the
 last word of a command, and rises again at the edge that takes its response.
 ``dbg_out_valid`` rises at the edge that takes the last word, so the response
-can be taken at the next ``clk_dbg`` edge. A read returns the register value at
+can be taken at the next ``clk_dbg`` edge. ``dbg_out_data`` changes only at an
+edge at which ``dbg_out_valid`` rises, and holds the last response in between. A read returns the register value at
 the edge that takes the command word.
 
 Registers

@@ -39,7 +39,7 @@ the middle of the block, to the trace bus on the south edge.
        the start-address check and the set index, and requests sync markers.
    * - ``trenc_segment_queue``
      - ``clk_core``
-     - Holds 16 segments or markers, takes two a cycle, issues one, and drives
+     - Holds 17 segments or markers, takes two a cycle, issues one, and drives
        ``rt_stall_req``.
    * - ``trenc_dictionary``
      - ``clk_core``
@@ -217,19 +217,21 @@ consecutive cycles. That covers everything the reset must clear:
 Buffer unit
 -----------
 
-The recent-path buffer, the output FIFO entries and the packetizer's partial
-beat form one unit for resets. The core side holds it with
+The recent-path buffer, the output FIFO entries and the bits that the
+packetizer holds (its record pair, accumulator and prefix beats) form one unit
+for resets. The core side holds it with
 ``buf_hold_core = rst_core | trc_reset_seen_in_core`` and the trace side with
 ``buf_hold_trc = rst_trc | core_reset_seen_in_trc``, where each ``seen`` signal
 is the other domain's reset passed through one register of the receiving
 clock. These registers are timed at the true clock ratio. While either hold is
-1, both buffer pointers are 0 and the FIFO and partial beat are empty. The unit
-therefore reopens only when both domains are out of reset.
+1, both buffer pointers are 0 and the FIFO and the packetizer are empty. The
+unit therefore reopens only when both domains are out of reset.
 
 A reset of the core domain alone does not clear the offered-beat register or
 ``trc_valid``. A beat that is on offer stays on offer, unchanged, until
-``trc_ready`` takes it. Only the FIFO entries behind it and the partial beat are
-cleared. A trace reset clears the offered beat with the rest of the domain.
+``trc_ready`` takes it. Only the FIFO entries behind it and the bits in the
+packetizer are cleared. A trace reset clears the offered beat with the rest of
+the domain.
 
 Restart rule
 ------------
@@ -299,16 +301,16 @@ registers because the input budget leaves about 135 ps (see
 Stall threshold
 ---------------
 
-The queue holds 16 entries. ``rt_stall_req`` comes straight from a flop that
+The queue holds 17 entries. ``rt_stall_req`` comes straight from a flop that
 is loaded with the queue's next occupancy, so it is 1 in exactly the cycles in
-which the queue holds 5 or more entries. The core answers it by the rule in
+which the queue holds 6 or more entries. The core answers it by the rule in
 *Towanda-TRENC Ports and Registers*, section Retire port. A group presented in
-cycle c therefore needs the queue at 4 or fewer entries in cycle c-2, and its
+cycle c therefore needs the queue at 5 or fewer entries in cycle c-2, and its
 entries are written at the end of cycle c+2.
 
-Take i as the last cycle in which the queue held at most 4 entries before it
+Take i as the last cycle in which the queue held at most 5 entries before it
 reaches its highest occupancy. A group written at the end of a cycle after i+4
-needed the queue at 4 or fewer in a cycle after i, so no such group exists.
+needed the queue at 5 or fewer in a cycle after i, so no such group exists.
 The writes at the ends of cycles i to i+4 add at most 5 x 2 = 10 entries. The
 entries that need no group are the following:
 
@@ -318,9 +320,17 @@ entries that need no group are the following:
 * The DRAIN_LIT and END of a disable. They can arrive after cycle i+4, but
   only once, because a second disable needs another debug write.
 
-The queue therefore holds at most 4 + 10 + 2 = 16 entries, its depth, even if
-nothing issues. A threshold of 6 would allow 17 entries, and a lower threshold
-only costs throughput.
+The queue therefore holds at most 5 + 10 + 2 = 17 entries, its depth, even if
+nothing issues.
+
+At one segment a cycle, every periodic sync leaves one more entry in the queue.
+A stall that rises in cycle s then lasts to s+4, because the groups held back
+from s+2 to s+6 are missing from the writes from the end of s+4 on. The run of
+five stall cycles removes five entries. From 6 entries the
+queue falls to 1, so the dictionary decides in every cycle. A threshold of 5
+would empty the queue and lose one decision in every run of stalls (3.981
+branches a cycle in the loop of `Sustained rate`_), and a threshold of 7 would
+need 18 entries.
 
 
 Segments
@@ -685,15 +695,16 @@ discards it and starts again at that sync.
 
 No other position in the stream satisfies the rule. The stream is a sequence
 of items (an END code with its padding, another non-sync packet, a 128-bit
-pattern or a sync body). A reset removes only the beats that follow the last
-beat taken and the partial beat, so at most the last item before a sync is cut
-short. Every non-sync packet and every sync body begins with 0, and padding is
+pattern or a sync body). A reset removes only what follows the last beat
+taken (FIFO entries and the bits still in the packetizer), so at most the last
+item before a sync is cut short. Every non-sync packet and every sync body begins with 0, and padding is
 zeros. A run of ones that contains no pattern bit therefore lies inside one
 packet or one sync body, and is at most 121 bits long. Now let beats k and k+1
 be all ones and bit 0 of beat k+2 be 0. These 128 ones belong to one run, which
-is longer than 121 bits, so it contains a bit of some pattern P. P is all ones
-and is followed by the 0 that begins its body, so the run ends exactly where P
-ends. The run ends at the end of beat k+1, and P is 128 bits long and starts on
+is longer than 121 bits, so it contains a bit of a pattern. Let P be the last
+pattern in the run. A pattern cut short by a reset is followed by the pattern
+of the restart sync, so P is whole. P is all ones and is followed by the 0
+that begins its body, so the run ends exactly where P ends. The run ends at the end of beat k+1, and P is 128 bits long and starts on
 a beat boundary, so P occupies beats k and k+1.
 
 From a sync on, the beats also give exactly one list of packets. The headers
@@ -750,15 +761,28 @@ one decision and 244 to 311 bits every ``SYNC_PERIOD`` segments. With
 cycles, so the sustained rate is 256/257 of four (3.98 branches a cycle) once
 the queue has filled.
 
-The design does not reach this rate yet. While it writes the END packet and
-the beats of a sync, the packetizer takes no record, and afterwards it takes at
-most two records per ``clk_trc`` cycle, which is the dictionary's own rate, so
-the backlog that each sync leaves never drains. The loop then runs at 3.86
-branches a cycle (run bench-01). Streams within the sustained-rate rule above
-run at four.
+In this loop a sync does not hold up the packetizer's intake. The packetizer
+takes a SYNC together with the other record of its pair when no prefix beat of
+an earlier SYNC is still owed, the output FIFO has room, and at most 124 bits
+lie ahead of the SYNC. The bits ahead of the SYNC, closed by the END when the
+partial beat is not empty, the two beats of ones and the first beat of the SYNC
+body become up to five prefix beats, and the first of them is written into the
+output FIFO in the same cycle. The accumulator starts again with the other 52
+bits of the body, followed by the next record when the SYNC was first in its
+pair. It goes on taking two records a cycle while the prefix beats go out. The
+buffer is therefore read at the dictionary's rate throughout, and the loop runs
+at 256/257 of four (run bench-02).
 
-The packetizer takes up to two records per ``clk_trc`` cycle and sustains one
-beat per ``clk_trc`` cycle while its output is saturated.
+The accumulator holds 192 bits. In the loop above it fills to at most 187 bits
+before the prefix beats of a sync have gone out (52 bits of the body and nine
+INDEX packets of 15 bits). With longer packets at one segment a cycle the
+accumulator can fill first. The packetizer then takes fewer records, or none,
+until the prefix beats are out, and the rate falls below 256/257 of four.
+
+The packetizer takes up to two records per ``clk_trc`` cycle while they fit in
+the accumulator. A SYNC is never taken in the same cycle as an END record ahead
+of it. The packetizer sustains one beat per ``clk_trc`` cycle while its output
+is saturated.
 
 
 Timestamp
@@ -919,8 +943,8 @@ The unit figures come from a synthesis that keeps the hierarchy
 which gives 42,330 cells. The hold buffers are estimated as 12 macros x 80
 inputs x 5 buffers for the SRAM pins, which need about 50 ps of hold at every
 corner, plus the scan paths. The segment queue is more than twice its estimate.
-Its 16 entries of 126 bits are flops, and each is loaded from its neighbour or
-from either write port.
+Its entries of 126 bits (16 at place-02, 17 since run bench-02) are flops, and
+each is loaded from its neighbour or from either write port.
 
 Area and outline
 ----------------

@@ -49,21 +49,40 @@ module trenc_packetizer #(
   logic [191:0]             accumulator_next;
   logic [7:0]               fill_q;
   logic [7:0]               fill_next;
-  logic [1:0]               ones_count_q;
-  logic                     sync_prefix;
-  logic                     end_now;
-  logic [67:0]              end_code;
-  logic                     beat_ready;
+  logic [2:0]               prefix_q;
+  logic [2:0]               prefix_next;
+  logic [63:0]              old_high_q;
+  logic [63:0]              body_low_q;
+  logic [63:0]              prefix_beat;
+  logic                     port_free;
+  logic                     sync_first;
+  logic                     sync_second;
+  logic                     sync_taken;
+  logic [121:0]             sync_packet;
+  logic [7:0]               before_sync;
+  logic                     end_needed;
+  logic [127:0]             end_bits;
+  logic [127:0]             old_bits;
+  logic [1:0]               old_beats;
+  logic                     emit_prefix;
   logic                     emit_bits;
-  logic                     emit_ones;
   logic [7:0]               residue;
+  logic                     take_plain_0;
+  logic                     take_plain_1;
+  logic                     take_after_sync;
   logic                     take_0;
   logic                     take_1;
   logic [7:0]               pair_length;
+  logic [8:0]               plain_sum_0;
+  logic [8:0]               plain_sum_1;
   logic [7:0]               intake_length;
   logic                     end_taken;
   logic [127:0]             second_packet;
   logic [127:0]             merged;
+  logic [127:0]             front;
+  logic [191:0]             inserted;
+  logic [191:0]             after_sync;
+  logic [7:0]               after_sync_length;
   logic [7:0]               sum;
   logic [7:0]               padded;
 
@@ -239,38 +258,78 @@ module trenc_packetizer #(
     end
   end
 
-  // Close the partial beat with an end packet, then send two beats of ones ahead of a sync body
-  // Zero padding must always follow an end code: an index of way 0, set 0 without a target is
-  // thirteen zero bits and would otherwise read as padding. The end code goes out with the
-  // partial beat in the same cycle, so a sync costs no bubble on a saturated bus.
-  assign sync_prefix = slot_valid_q[0] & slot_sync_q[0] & (ones_count_q != 2'd2);
-  assign beat_ready = fill_q >= 8'd64;
-  assign emit_bits = ~buf_hold_trc & ~fifo_full & beat_ready;
-  assign emit_ones = ~buf_hold_trc & ~fifo_full & sync_prefix & (fill_q == 8'd0);
-  assign end_now = ~buf_hold_trc & ~fifo_full & sync_prefix & ~beat_ready & (fill_q != 8'd0);
-  assign end_code = {64'd0, 4'b1110} << fill_q[5:0];
+  // Take a sync together with the other record of the pair
+  // The bits ahead of the sync, its ones and its first body beat go out as prefix beats while
+  // the accumulator goes on taking records. Zero padding must follow an END code, because an
+  // index of way 0, set 0 without a target is thirteen zero bits and would read as padding.
+  assign port_free = ~buf_hold_trc & ~fifo_full;
+  assign pair_length = {1'b0, slot_length_q[0]} + {1'b0, slot_length_q[1]};
+  assign sync_first = port_free & (prefix_q == 3'd0) & slot_valid_q[0] & slot_sync_q[0] & (fill_q <= 8'd124);
+  assign sync_second = port_free & (prefix_q == 3'd0) & slot_valid_q[0] & ~slot_sync_q[0] & ~slot_end_q[0] & slot_valid_q[1] & slot_sync_q[1] & (({1'b0, fill_q} + {2'd0, slot_length_q[0]}) <= 9'd124);
+  assign sync_taken = sync_first | sync_second;
+  assign sync_packet = sync_first ? slot_packet_q[0] : slot_packet_q[1];
 
+  // Send prefix beats first, then full beats of the accumulator
+  assign emit_prefix = port_free & (prefix_q != 3'd0);
+  assign emit_bits = port_free & (prefix_q == 3'd0) & ~sync_taken & (fill_q >= 8'd64);
   assign residue = emit_bits ? fill_q - 8'd64 : fill_q;
 
+  // Take one or both packets while they fit in the accumulator
+  assign plain_sum_0 = {1'b0, residue} + {2'd0, slot_length_q[0]};
+  assign plain_sum_1 = {1'b0, residue} + {1'b0, pair_length};
+  assign take_plain_0 = ~buf_hold_trc & ~sync_taken & slot_valid_q[0] & ~slot_sync_q[0] & (plain_sum_0 <= 9'd192);
+  assign take_plain_1 = take_plain_0 & slot_valid_q[1] & ~slot_end_q[0] & ~slot_sync_q[1] & (pair_length <= 8'd128) & (plain_sum_1 <= 9'd192);
+  assign take_after_sync = sync_first & slot_valid_q[1] & ~slot_sync_q[1];
+  assign take_0 = take_plain_0 | sync_taken;
+  assign take_1 = take_plain_1 | sync_second | take_after_sync;
 
-  // Take one or both packets while less than a beat is left
-  assign pair_length = {1'b0, slot_length_q[0]} + {1'b0, slot_length_q[1]};
-  assign take_0 = ~buf_hold_trc & slot_valid_q[0] & (residue < 8'd64) & ~end_now & (~slot_sync_q[0] | (ones_count_q == 2'd2) | ((ones_count_q == 2'd1) & emit_ones));
-  assign take_1 = take_0 & slot_valid_q[1] & ~slot_end_q[0] & ~slot_sync_q[1] & (pair_length <= 8'd128);
-
-  assign second_packet = take_1 ? {6'd0, slot_packet_q[1]} : 128'd0;
+  // Place the packets ahead of a sync, or the plain pair, behind the bits left
+  assign second_packet = take_plain_1 ? {6'd0, slot_packet_q[1]} : 128'd0;
   assign merged = {6'd0, slot_packet_q[0]} | (second_packet << slot_length_q[0]);
-  assign intake_length = take_1 ? pair_length : {1'b0, slot_length_q[0]};
-  assign end_taken = slot_end_q[0] | (take_1 & slot_end_q[1]);
-  assign sum = residue + intake_length;
+
+  always_comb begin
+    if (sync_first) begin
+      front = 128'd0;
+    end else if (sync_second) begin
+      front = {6'd0, slot_packet_q[0]};
+    end else begin
+      front = merged;
+    end
+  end
+
+  assign inserted = {64'd0, front} << residue;
+
+  // Close the bits ahead of a sync
+  assign before_sync = sync_second ? fill_q + {1'b0, slot_length_q[0]} : fill_q;
+  assign end_needed = before_sync[5:0] != 6'd0;
+  assign end_bits = end_needed ? ({124'd0, 4'b1110} << before_sync[6:0]) : 128'd0;
+  assign old_bits = accumulator_q[127:0] | inserted[127:0] | end_bits;
+
+  always_comb begin
+    if (before_sync == 8'd0) begin
+      old_beats = 2'd0;
+    end else if (before_sync + (end_needed ? 8'd4 : 8'd0) > 8'd64) begin
+      old_beats = 2'd2;
+    end else begin
+      old_beats = 2'd1;
+    end
+  end
+
+  // Start the accumulator again behind the sync body's first beat
+  assign after_sync = {140'd0, sync_packet[115:64]} | (take_after_sync ? ({70'd0, slot_packet_q[1]} << 52) : 192'd0);
+  assign after_sync_length = take_after_sync ? 8'd52 + {1'b0, slot_length_q[1]} : 8'd52;
+
+  assign intake_length = take_plain_1 ? pair_length : {1'b0, slot_length_q[0]};
+  assign end_taken = slot_end_q[0] | (take_plain_1 & slot_end_q[1]);
+  assign sum = sync_taken ? after_sync_length : residue + intake_length;
 
   // Pad to the beat boundary after an end packet
   assign padded = (sum[5:0] == 6'd0) ? sum : {sum[7:6] + 2'd1, 6'd0};
 
   always_comb begin
-    if (end_now) begin
-      fill_next = (fill_q > 8'd60) ? 8'd64 : 8'd0;
-    end else if (~take_0) begin
+    if (sync_taken) begin
+      fill_next = (take_after_sync & slot_end_q[1]) ? padded : sum;
+    end else if (~take_plain_0) begin
       fill_next = residue;
     end else if (end_taken) begin
       fill_next = padded;
@@ -279,14 +338,25 @@ module trenc_packetizer #(
     end
   end
 
-  // Append the packets behind the bits left in the accumulator
   always_comb begin
-    accumulator_next = emit_bits ? {64'd0, accumulator_q[191:64]} : accumulator_q;
-    if (take_0) begin
-      accumulator_next = accumulator_next | ({64'd0, merged} << residue[5:0]);
+    if (sync_taken) begin
+      accumulator_next = after_sync;
+    end else begin
+      accumulator_next = emit_bits ? {64'd0, accumulator_q[191:64]} : accumulator_q;
+      if (take_plain_0) begin
+        accumulator_next = accumulator_next | inserted;
+      end
     end
-    if (end_now) begin
-      accumulator_next = {188'd0, end_code[67:64]};
+  end
+
+  // Count the prefix beats still owed after this cycle's write
+  always_comb begin
+    if (sync_taken) begin
+      prefix_next = 3'd2 + {1'b0, old_beats};
+    end else if (emit_prefix) begin
+      prefix_next = prefix_q - 3'd1;
+    end else begin
+      prefix_next = prefix_q;
     end
   end
 
@@ -294,26 +364,40 @@ module trenc_packetizer #(
     if (buf_hold_trc) begin
       accumulator_q <= 192'd0;
       fill_q <= 8'd0;
-      ones_count_q <= 2'd0;
+      prefix_q <= 3'd0;
     end else begin
       accumulator_q <= accumulator_next;
       fill_q <= fill_next;
-      if (take_0 & slot_sync_q[0]) begin
-        ones_count_q <= 2'd0;
-      end else if (emit_ones) begin
-        ones_count_q <= ones_count_q + 2'd1;
-      end
+      prefix_q <= prefix_next;
+    end
+  end
+
+  always_ff @(posedge clk_trc) begin
+    if (sync_taken) begin
+      old_high_q <= old_bits[127:64];
+      body_low_q <= sync_packet[63:0];
+    end
+  end
+
+  // Order the prefix beats: the second beat ahead of the sync, two beats of ones, the body
+  always_comb begin
+    if (prefix_q == 3'd4) begin
+      prefix_beat = old_high_q;
+    end else if (prefix_q == 3'd1) begin
+      prefix_beat = body_low_q;
+    end else begin
+      prefix_beat = {64{1'b1}};
     end
   end
 
   // Write one beat a cycle into the output FIFO
-  assign fifo_write = emit_bits | emit_ones | end_now;
+  assign fifo_write = emit_prefix | emit_bits | sync_taken;
 
   always_comb begin
-    if (emit_ones) begin
-      fifo_write_data = {64{1'b1}};
-    end else if (end_now) begin
-      fifo_write_data = accumulator_q[63:0] | end_code[63:0];
+    if (sync_taken) begin
+      fifo_write_data = (old_beats != 2'd0) ? old_bits[63:0] : {64{1'b1}};
+    end else if (emit_prefix) begin
+      fifo_write_data = prefix_beat;
     end else begin
       fifo_write_data = accumulator_q[63:0];
     end

@@ -26,13 +26,15 @@ module trenc_segment_queue (
   output logic         rt_stall_req
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 17;
 
   // A group presented in cycle c is written at the end of cycle c+2, and it may be presented only
   // if the count was below the threshold in cycle c-2. Once the count reaches the threshold, the
   // writes of that cycle and the four after it (two entries each) can still arrive, with one drain
-  // of two entries that needs no group, so a threshold of 5 keeps the count at 4 + 10 + 2 = 16.
-  localparam int STALL_THRESHOLD = 5;
+  // of two entries that needs no group, so a threshold of 6 keeps the count at 5 + 10 + 2 = 17.
+  // A run of stalls lasts five cycles. From a threshold of 5 it would empty the queue at one
+  // segment a cycle and lose a decision.
+  localparam int STALL_THRESHOLD = 6;
 
   typedef struct packed {
     logic [1:0]  kind;

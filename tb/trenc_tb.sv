@@ -387,6 +387,9 @@ module trenc_tb;
     if (recording && response_taken_last && !reset_near && !dbg_in_ready) begin
       bench_fail("dbg_in_ready is 0 after the response was taken");
     end
+    if (recording && !reset_near && dbg_out_data != host_out_word && !(dbg_out_valid && !host_out_valid_seen)) begin
+      bench_fail("dbg_out_data changed at an edge that offers no new response");
+    end
     host_in_taken = dbg_in_valid && dbg_in_ready;
     host_out_taken = dbg_out_valid && dbg_out_ready;
     host_in_ready_seen = dbg_in_ready;
@@ -1229,15 +1232,20 @@ module trenc_tb;
 
     // One segment a cycle asks 257 decisions in 256 cycles. The warm-up lets the
     // queue and the buffer reach their steady state before the window opens.
+    // Stalls come in runs of five cycles, one run in every five sync periods,
+    // and a window of 40 periods holds whole runs.
     progress("loop of three conditional branches and a return, one segment every cycle, SYNC_PERIOD 256");
     core_mode = CORE_LOOP;
     cycles(257 * 48);
-    measure_branches(257 * 16, rate);
-    // The sign-off configuration holds this figure to 256/257 of four as a goal.
+    measure_branches(257 * 40, rate);
     $display("FIGURE retire_branches_per_cycle_one_segment %0.3f", rate);
-    if (rate > 4.0 * 256.0 / 257.0 + 4.0 / (257.0 * 16.0)) begin
+    if (rate > 4.0 * 256.0 / 257.0 + 4.0 / (257.0 * 40.0)) begin
       bench_fail($sformatf("one segment a cycle with SYNC_PERIOD 256 accepted %0.4f branches a cycle, %s", rate,
                            "above one decision a cycle"));
+    end
+    if (rate < 4.0 * 256.0 / 257.0 - 4.0 / (257.0 * 40.0)) begin
+      bench_fail($sformatf("one segment a cycle with SYNC_PERIOD 256 accepted %0.4f branches a cycle, %s", rate,
+                           "below 256/257 of four"));
     end
 
     progress("random literals every cycle, output saturated, funnel always ready");
