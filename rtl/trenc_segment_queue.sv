@@ -26,15 +26,13 @@ module trenc_segment_queue (
   output logic         rt_stall_req
 );
 
-  localparam int DEPTH = 17;
+  localparam int DEPTH = 16;
 
   // A group presented in cycle c is written at the end of cycle c+2, and it may be presented only
-  // if the count was below the threshold in cycle c-2. Once the count reaches the threshold, the
-  // writes of that cycle and the four after it (two entries each) can still arrive, with one drain
-  // of two entries that needs no group, so a threshold of 6 keeps the count at 5 + 10 + 2 = 17.
-  // A run of stalls lasts five cycles. From a threshold of 5 it would empty the queue at one
-  // segment a cycle and lose a decision.
-  localparam int STALL_THRESHOLD = 6;
+  // if the stall request was 0 in cycle c-2. A stall in cycle s therefore removes the write at the
+  // end of cycle s+4, and the request counts the stalls of the last four cycles as entries
+  // already gone. Without that a run of stalls lasted five cycles and emptied the queue.
+  localparam int STALL_THRESHOLD = 5;
 
   typedef struct packed {
     logic [1:0]  kind;
@@ -50,6 +48,9 @@ module trenc_segment_queue (
   queue_entry_t           slot_q [DEPTH];
   logic [DEPTH-1:0]       occupied_q;
   logic                   stall_q;
+  logic [2:0]             stall_history_q;
+  logic [2:0]             stalls_pending;
+  logic                   stall_next;
   queue_entry_t           incoming [2];
 
   // Split the two write ports
@@ -111,13 +112,27 @@ module trenc_segment_queue (
     end
   end
 
+  // Request a stall while the entries less the stalls still on their way reach the threshold
+  assign stalls_pending = {2'd0, stall_q} + {2'd0, stall_history_q[0]} + {2'd0, stall_history_q[1]} + {2'd0, stall_history_q[2]};
+
+  always_comb begin
+    stall_next = 1'b0;
+    for (int pending = 0; pending <= 4; pending++) begin
+      if (stalls_pending == 3'(pending)) begin
+        stall_next = occupied_next[STALL_THRESHOLD - 1 + pending];
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       occupied_q <= '0;
       stall_q <= 1'b0;
+      stall_history_q <= '0;
     end else begin
       occupied_q <= occupied_next;
-      stall_q <= occupied_next[STALL_THRESHOLD - 1];
+      stall_q <= stall_next;
+      stall_history_q <= {stall_history_q[1:0], stall_q};
     end
   end
 

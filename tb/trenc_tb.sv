@@ -1232,8 +1232,7 @@ module trenc_tb;
 
     // One segment a cycle asks 257 decisions in 256 cycles. The warm-up lets the
     // queue and the buffer reach their steady state before the window opens.
-    // Stalls come in runs of five cycles, one run in every five sync periods,
-    // and a window of 40 periods holds whole runs.
+    // The figure is taken over whole sync periods, 40 of them.
     progress("loop of three conditional branches and a return, one segment every cycle, SYNC_PERIOD 256");
     core_mode = CORE_LOOP;
     cycles(257 * 48);
