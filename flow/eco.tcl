@@ -237,13 +237,16 @@ foreach inst $locked {
 check_placement -verbose
 
 # Take the wires off every changed net
+# A net that repair left without wires counts as changed even with the same
+# pins (net14652, between a hold buffer and an input buffer, in run full-18).
 set changed {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+  set unwired [expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+  if {!$unwired && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
     continue
   }
   lappend changed $net
