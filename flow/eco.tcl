@@ -192,6 +192,14 @@ if {$change ne ""} {
   source $change
 }
 
+# Repair slew and load on the extracted wires first
+# Repair on placement estimates passed 39 pins whose routed wires miss the
+# slew limit, up to 724 ps (run full-18), so one repair runs on the
+# extracted parasitics before the estimates.
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design -slew_margin 0 -cap_margin 0
+}
+
 # Estimate the wires for repair
 # Repair estimates the nets that it changes from placement, and the
 # extraction is read again over those estimates for every other net. Nets
