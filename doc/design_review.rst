@@ -193,10 +193,21 @@ Cases on the refined plan
        a cycle.
      - bench run workload, run bench-02
    * - S9
-     - Found with S8 fixed (3.981). A run of stall cycles lasts five cycles,
-       because the first group held back is missing from the writes four cycles
-       later. From the threshold of 5 entries a run emptied the segment queue,
-       and the dictionary found it empty for one cycle in every run.
-     - The threshold is 6 and the queue holds 17 entries, so a run brings the
-       queue from 6 entries to 1.
+     - Found with S8 fixed (3.981). ``rt_stall_req`` rose at 5 entries and
+       stayed 1 for five cycles, because the first group held back is missing
+       from the writes four cycles later. The five missing writes emptied the
+       segment queue, and the dictionary found it empty for one cycle in every
+       run of stalls.
+     - The request counts its own last four stall cycles as writes that will
+       not arrive, so each sync costs one stall cycle. The queue keeps 16
+       entries and the same bound.
      - bench run workload, run bench-02
+   * - S10
+     - Found by reasoning while the bound of S9 was checked, and older than
+       it. With the trace bus stopped, issue blocked and the segment queue
+       full, a second enable and disable from the host would write an END for
+       which the queue has no slot, and the END would be lost. The case has not
+       been run in the bench.
+     - Open. A disable's entries would have to wait for free slots, or the
+       debug link would have to hold ``CTRL`` writes meanwhile.
+     - none yet

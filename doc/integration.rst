@@ -9,10 +9,14 @@ Registers*, and the design in *Towanda-TRENC Specification*. This note gives
 what you need to place the block, hook it up and close timing and power
 around it.
 
-Every figure names the run that made it. They come from run full-15, the
+Every figure names the run that made it. Most come from run full-15, the
 release run of Release 1.0 on a clean checkout, whose views ``make readback``
-read back as described here. Its pins are where the floorplan stage of the
-current flow puts them, as in runs full-12 to full-14.
+read back as described here. The current RTL and power grid were built in run
+full-18, which changed the supply straps given below, the scan chain lengths
+(452 to 453 flops) and the clock figures. Its views were not read back, and
+its main figures are in the README and the run record full-16. The pins are
+where the floorplan stage of the current flow puts them, as in runs full-12 to
+full-14.
 
 
 Outline and pins
@@ -163,10 +167,11 @@ Supply pins and blockages
 
 ``VDD`` and ``VSS`` are the block's top straps, each 20 horizontal M6
 rectangles 0.288 um wide, from x 1.080 to 161.946 um at a pitch of 5.4 um.
-The first ``VSS`` strap is centred at y 1.593 um and the first ``VDD`` strap
-at y 1.977 um. In run full-15 the abstract blocks the implant layers and M1 to M7 over
-the whole outline, so your signals cross the block on M8 and above, and your
-grid must reach the M6 straps through that M7 blockage.
+The first ``VSS`` strap is centred at y 4.293 um and the first ``VDD`` strap
+at y 4.677 um, and the last at 106.893 and 107.277 um (run full-18). In run
+full-15 the abstract blocks the implant layers and M1 to M7 over the whole
+outline, so your signals cross the block on M8 and above, and your grid must
+reach the M6 straps through that M7 blockage.
 
 
 Clocks

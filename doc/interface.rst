@@ -211,10 +211,12 @@ A group with any valid lane may be presented in cycle c only if
 the core can therefore still present groups in cycles c and c+1, and the block
 accepts both without loss. After it falls in cycle d, groups may be presented
 again from cycle d+2. A group presented against this rule is outside the
-interface, and the block does not detect it. ``rt_stall_req`` is 1 in exactly
-the cycles in which the segment queue holds 6 or more entries. It falls at the
-end of the first cycle in which the synchronized core reset is 1 and stays 0
-until the reset ends.
+interface, and the block does not detect it. ``rt_stall_req`` is 1 in a cycle
+when the segment queue holds at least 5 entries plus one for each of the four
+cycles before it in which ``rt_stall_req`` was 1, and 0 otherwise. It can
+therefore be 0 while the queue holds up to 8 entries, and it can change while
+the occupancy stays the same. It falls at the end of the first cycle in which
+the synchronized core reset is 1 and stays 0 until the reset ends.
 
 
 Trace bus

@@ -39,7 +39,7 @@ the middle of the block, to the trace bus on the south edge.
        the start-address check and the set index, and requests sync markers.
    * - ``trenc_segment_queue``
      - ``clk_core``
-     - Holds 17 segments or markers, takes two a cycle, issues one, and drives
+     - Holds 16 segments or markers, takes two a cycle, issues one, and drives
        ``rt_stall_req``.
    * - ``trenc_dictionary``
      - ``clk_core``
@@ -301,36 +301,37 @@ registers because the input budget leaves about 135 ps (see
 Stall threshold
 ---------------
 
-The queue holds 17 entries. ``rt_stall_req`` comes straight from a flop that
-is loaded with the queue's next occupancy, so it is 1 in exactly the cycles in
-which the queue holds 6 or more entries. The core answers it by the rule in
-*Towanda-TRENC Ports and Registers*, section Retire port. A group presented in
-cycle c therefore needs the queue at 5 or fewer entries in cycle c-2, and its
-entries are written at the end of cycle c+2.
+The queue holds 16 entries. ``rt_stall_req`` comes straight from a flop. The
+flop is loaded with 1 when the queue's next occupancy, less the number of
+cycles among the current one and the three before it in which
+``rt_stall_req`` is 1, is 5 or more. The core answers the request by the rule
+in *Towanda-TRENC Ports and Registers*, section Retire port. A group presented
+in cycle c needs ``rt_stall_req`` at 0 in cycle c-2, and its entries are
+written at the end of cycle c+2. A stall in cycle s therefore removes the
+write at the end of cycle s+4, and the four stalls that are counted are those
+whose missing writes are not yet in the occupancy.
 
-Take i as the last cycle in which the queue held at most 5 entries before it
-reaches its highest occupancy. A group written at the end of a cycle after i+4
-needed the queue at 5 or fewer in a cycle after i, so no such group exists.
-The writes at the ends of cycles i to i+4 add at most 5 x 2 = 10 entries. The
-entries that need no group are the following:
+Take q as the last cycle in which ``rt_stall_req`` is 0 before the queue
+reaches its highest occupancy, and k as the number of stalls counted in that
+cycle. The queue then holds at most 4 + k entries. Only the writes at the ends
+of cycles q to q+4 can carry groups, and k of them carry none. A group adds at
+most 2 entries. A write without a group adds at most an idle-boundary sync
+marker, because the marker waits while ``rt_stall_req`` is 1. The DRAIN_LIT and
+END of a disable add 2. The queue therefore holds at most
+4 + k + 2(5 - k) + k + 2 = 16 entries, even if nothing issues.
 
-* A sync marker at an idle boundary. It waits while ``rt_stall_req`` is 1 and
-  takes the write slot of its own empty group, so it is written by the end of
-  cycle i+1, in a slot that is already counted.
-* The DRAIN_LIT and END of a disable. They can arrive after cycle i+4, but
-  only once, because a second disable needs another debug write.
-
-The queue therefore holds at most 5 + 10 + 2 = 17 entries, its depth, even if
-nothing issues.
+The bound counts one disable. With the trace bus stopped, issue blocked and the
+queue full, a second enable and disable from the host add one more END, and the
+queue has no slot for it. This case is open (design review S10).
 
 At one segment a cycle, every periodic sync leaves one more entry in the queue.
-A stall that rises in cycle s then lasts to s+4, because the groups held back
-from s+2 to s+6 are missing from the writes from the end of s+4 on. The run of
-five stall cycles removes five entries. From 6 entries the
-queue falls to 1, so the dictionary decides in every cycle. A threshold of 5
-would empty the queue and lose one decision in every run of stalls (3.981
-branches a cycle in the loop of `Sustained rate`_), and a threshold of 7 would
-need 18 entries.
+The queue settles at 4 entries, and a sync takes it to 5. The request is then
+1 for one cycle, and the count keeps it at 0 for the four cycles after. The
+group that the core holds back is missing from the write four cycles later,
+which brings the queue back to 4, so each sync costs one stall cycle and the
+dictionary decides in every cycle. A plain threshold of 5 entries held the
+request at 1 for five cycles, emptied the queue and lost one decision in every
+run of stalls (3.981 branches a cycle in the loop of `Sustained rate`_).
 
 
 Segments
@@ -943,8 +944,8 @@ The unit figures come from a synthesis that keeps the hierarchy
 which gives 42,330 cells. The hold buffers are estimated as 12 macros x 80
 inputs x 5 buffers for the SRAM pins, which need about 50 ps of hold at every
 corner, plus the scan paths. The segment queue is more than twice its estimate.
-Its entries of 126 bits (16 at place-02, 17 since run bench-02) are flops, and
-each is loaded from its neighbour or from either write port.
+Its 16 entries of 126 bits are flops, and each is loaded from its neighbour or
+from either write port.
 
 Area and outline
 ----------------

@@ -5,7 +5,7 @@ Setup is at SS (0.63 V, 100 C) with 5% OCV derates (10% on the register-file mac
 setup uncertainty; hold is the worst of the sign-off corners. The place runs are timed with ideal
 clocks after global placement. Overflow is the global router's, DRC the detailed router's count.
 Utilization is the standard-cell and macro area over the core. ``signoff.csv`` holds the main
-figures of full-15 and is written by ``signoff run signoff/trenc.toml --record``.
+figures of full-18 and is written by ``signoff run signoff/trenc.toml --record``.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +184,39 @@ figures of full-15 and is written by ``signoff run signoff/trenc.toml --record``
      - 0
      - 49,000
      - 58.6%
+   * - full-16
+     - 37ea147 (bench-02 RTL, 17-entry queue)
+     - first global route, 78 overflow; stopped
+     - not run
+     - not run
+     - not run
+     - 78
+     - not run
+     - not counted
+     - not counted
+   * - full-17
+     - 04e3e28 (as full-16, M6 pairs moved)
+     - first global route, 62 overflow; stopped
+     - not run
+     - not run
+     - not run
+     - 62
+     - not run
+     - not counted
+     - not counted
+   * - full-18
+     - 116bba1 (bench-02 RTL, 16-entry queue, M6 pairs moved), clean checkout
+     - GDS and sign-off: SIGNOFF FAIL (electrical, 39 slew pins); ECO stage at b93608e and 3868986
+     - +27.5
+     - 0
+     - func +12.9 (FF); shift +12.9 (FF)
+     - 0
+     - 0
+     - 51,479
+     - 60.9%
 
 Runs full-08 to full-12 are in the record full-08, full-13 and full-14 in the record full-13, the
 release run full-15 in release-01, its read-back in handoff-03 and the ECO stage shown on a change
 in eco-04. The ECO attempts are in eco-01 to eco-03, and the tree fixes in cts-01 and cts-02. The
-sign-off results of full-05 to full-07 are in their records.
+sign-off results of full-05 to full-07 are in their records. Runs full-16 to full-18, the layout
+of the RTL change of bench-02, are in the record full-16.

@@ -1,18 +1,18 @@
 name,figure,value
 trenc,bench_retire_branches_per_cycle,4
 trenc,bench_retire_branches_per_cycle_no_sync,4
-trenc,bench_retire_branches_per_cycle_one_segment,3.86
+trenc,bench_retire_branches_per_cycle_one_segment,3.984
 trenc,bench_trace_beats_per_cycle,1
-trenc,cell_area_um2,6641.82
+trenc,cell_area_um2,7033.92
 trenc,core_area_um2,17243.2
 trenc,die_area_um2,17853.1
 trenc,excepted_endpoints,140
 trenc,exceptions,15
-trenc,hold_slack_ns,0.012036
+trenc,hold_slack_ns,0.012934
 trenc,max_delays_ns,7.777
 trenc,period_ns,1.111
-trenc,power_mw,104.891
-trenc,setup_slack_ns,0.018469
-trenc,synth_cells,42551
-trenc,timed_endpoints,30534
-trenc,wire_length_um,380438
+trenc,power_mw,105.232
+trenc,setup_slack_ns,0.027475
+trenc,synth_cells,44746
+trenc,timed_endpoints,31066
+trenc,wire_length_um,466459

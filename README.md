@@ -10,83 +10,78 @@ divided clocks, an asynchronous timestamp clock (`clk_ts`), and a scan shift mod
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed block of run full-15: the dictionary row of four face-to-face macro
+The picture is the routed block of run full-18: the dictionary row of four face-to-face macro
 pairs across the middle, the buffer pairs at the south edge, the retire pin group centred on the
 north edge and the trace and debug pins south.
 
 ## Status
 
-Release 1.0 is commit d2afd80, and run full-15 is its release run: `make signoff NUM_CORES=7` on
-a clean checkout of that commit. It ends **SIGNOFF OPEN**: every check of the sign-off command
-passes or has nothing to judge, and the one item that fails is the one-segment goal listed in
-`signoff/pending`. The project's own checks on the final database (scan flush, four-state reset,
-clock report, final report) all pass. `signoff run signoff/trenc.toml --release`, which admits
-nothing open, fails on that goal, so the block is **not signed off** (runs release-01). The
-figures below are those of full-15 and of `runs/signoff.csv`, which it wrote.
+Run full-18 is `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` on a clean checkout of commit
+116bba1 up to detailed routing (resumed once from its tree stage), with its ECO stage and all
+that follows run again at commits b93608e and 3868986, which change only `flow/eco.tcl`
+(runs full-16). It ends **SIGNOFF FAIL** on one check, electrical: 39 pins over the 320 ps slew
+limit, up to 724 ps, on nets whose routed wires detour 4 to 6 times their bounding boxes. Every
+other check passes, the one-segment goal included, and so do the project's own checks on the
+final database (scan flush, four-state reset, clock report, final report). The slew item now
+stands in `signoff/pending`, and the block is **not signed off**. The figures below are those
+of full-18's last pass (commit 3868986) and of `runs/signoff.csv`, which it wrote.
 
-Closed since full-07, the last block that signed off (SIGNOFF PASS at commit 7834f39):
-
-- the outline is a fixed figure in the flow (die 163.066 x 109.484 um, 17,853 um2, the locked
-  goal);
-- the retire port is a designed pin group centred on the north edge, lanes 0 to 3 west to east
-  (doc/integration.rst gives every position);
-- `set_max_fanout 32` is in both mode SDCs and `timing.max_fanout` in `signoff/trenc.toml`;
-- the crossing bounds of mode `func` name the pins they cover;
-- the bench catches mutant 7, tests the sync counter's saturation, and measures the sustained
-  rate at the reset configuration;
-- five planted faults hold the scan flush, the four-state reset simulation, the floorplan check
-  and the clock report to failing (`[[fault]]` in `signoff/trenc.toml`);
-- the ECO stage routes what it changes, in a scratch session read from DEF, checks the result
-  with every net regular and routes the nets of each violation again (runs eco-04);
-- the ECO stage also repairs the hold of mode `shift` at the trace and debug inputs, moves clock
-  sinks over the clock pin slew limit to a nearer leaf of their tree, and frees the channel
-  mouths before the fill (runs full-13);
-- the hand-off views of full-15 were read back as a parent would (runs handoff-03).
-
-Open, each in `signoff/pending`:
+Closed since Release 1.0 (commit d2afd80, run full-15, SIGNOFF OPEN on this goal alone):
 
 - The loop that closes one segment every cycle, with periodic syncs at the reset configuration,
-  runs at 3.860 branches a cycle (bench run workload, `FIGURE
-  retire_branches_per_cycle_one_segment`) against the specification's 256/257 of four (3.984),
-  a stated limit of this design. While it writes a sync the packetizer takes no record, and
-  afterwards it takes two records a `clk_trc` cycle, the dictionary's own rate, so the backlog
-  never drains. Meeting it needs an RTL change to the packetizer's intake. Streams within the
-  sustained-rate rule run at 4.000 branches a cycle at the reset configuration (`FIGURE
-  retire_branches_per_cycle`).
-- The closure aim of +38 ps of setup at SS and of routed skew within 10 ps of the tree stage's
-  is not reached: +18.5 ps, with routed skew 52.0, 54.1 and 2.1 ps against 28.6, 26.7 and
-  1.2 ps at the tree stage (`clk_core`, `clk_trc`, `clk_dbg`, SS). The worst paths are one
-  family, from `u_path_builder.status_enabled` to the 15 bits of `start_address_q`: about
-  1,000 ps of logic, with the launch clocked 40 ps after the capture at SS (26 ps after clock
-  reconvergence pessimism). These are within the specification's targets, which are met.
+  runs at 256/257 of four (`FIGURE retire_branches_per_cycle_one_segment 3.984`, bench run
+  workload, was 3.860). The packetizer now takes a sync together with the other record of its
+  pair and sends the sync's beats ahead of its accumulator, and the segment queue's stall request
+  counts the stalls still on their way (runs bench-02, design review rows S8 and S9). The bench
+  checks the figure from both sides.
+- `dbg_out_data` changes only where `dbg_out_valid` rises, now specified and asserted.
+- The core grid's M6 strap pairs sit half a pitch off the buffer macros' top edge, where the
+  first global route overflowed with the new RTL (runs full-16).
 
-Figures of full-15, commit d2afd80, from `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` on a
-clean checkout:
+Open:
+
+- The closure aim of +38 ps of setup at SS and of routed skew within 10 ps of the tree stage's
+  is not reached: +27.5 ps, with routed skew 33.4, 34.5 and 1.2 ps (`clk_core`, `clk_trc`,
+  `clk_dbg`, SS). The tree-stage skew of full-18 was not measured (`signoff/pending`). These
+  are within the specification's targets.
+- Design review row S10, found by reasoning and older than this change: with the trace bus
+  stopped and the segment queue full, a second enable and disable from the host would lose an
+  END. It has not been run in the bench.
+- The slew misses of full-18 (above). The RTL change added 2,195 cells to the flat synthesis
+  (44,746 against 42,551) and 12% of half-perimeter wire after the tree stage, repair after
+  global routing inserted 1,549 buffers, and detailed routing took 86 minutes (runs full-16).
+- Mutants 12, 14, 16 and 29 survive (26 of 30 and 20 of 20 caught, above the bars); runs
+  bench-02 gives what is known of each.
+- The hand-off views of full-18 were built by `make signoff` but not read back (`make
+  readback` ran on full-15's views, runs handoff-03), and doc/integration.rst still gives
+  full-15's pin, clock, chain and power tables beside full-18's figures.
+
+Figures of full-18, commit 3868986 for the ECO stage onwards and 116bba1 before it:
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| `clk_core` 1111 ps, setup at SS, 5% OCV, 3% uncertainty | +18.5 ps | full-15 | met |
-| hold at SS, TT and FF, 8 ps uncertainty, mode `func` | +35.7, +20.0, +12.0 ps | full-15 | met |
-| scan shift 5000 ps, mode `shift` | setup +1,649 ps; hold +35.7 ps SS, +12.0 ps FF | full-15 | met |
-| insertion delay at most 350 ps (`clk_core`), 420 ps (divided) | 325.0, 364.9 (`clk_trc`), 306.3 (`clk_dbg`) ps at SS | full-15, `make clock-report` | met |
-| skew within each domain at most 80 ps | 52.0 (`clk_core`), 54.1 (`clk_trc`), 2.1 (`clk_dbg`) ps at SS | full-15, `make clock-report` | met |
-| skew between `clk_core` and each divided clock at exchanging flops, at most 80 ps | 49.5 (`clk_trc`), 20.6 (`clk_dbg`) ps at SS; 32.1 and 21.5 at FF | full-15, `make clock-report` | met |
-| clock pin slew (sign-off) at most 60 ps | 49.7 ps at TT | full-15 | met |
-| slew at most 320 ps | no pin over (worst 304.7 ps at SS) | full-15 | met |
-| about 48,000 cells | 49,000 placed cells besides macros, taps and fillers (5,214 of them hold buffers); 42,551 synthesized | full-15 | met |
-| SLVT at most 25% of cells | 0.64% | full-15, `make final-report` | met |
-| utilization 54%, about 1.5:1 | 54% target for the outline; 58.6% of the core with macros and taps after routing; die 163.066 x 109.484 um | full-15 | reported |
-| static IR drop at most 3% per rail | 0.70% (4.89 mV) VDD, 0.62% VSS, 3 mW per register file | full-15 | met |
-| routing on M7 and below, DRC, LVS, antennas | 0 router violations; the kit's deck, run on 38 of the die's 187 windows, found nothing outside the 15 rules that stock blocks break too (those markers are not judged); LVS traced metal to pins (the kit has no LVS deck); the kit has no antenna rules | full-15 | met as far as checked |
-| four branches a cycle sustained | `FIGURE retire_branches_per_cycle 4.000` at the reset configuration (SYNC_PERIOD 256) | full-15, bench run workload | met |
-| one segment a cycle with periodic syncs, 256/257 of four | 3.860 | full-15, bench run workload | open |
-| one beat a trace cycle when saturated | `FIGURE trace_beats_per_cycle 1.000` | full-15, bench run workload | met |
-| testbench on RTL, coverage 90% | 16 of 16 items pass; coverage 4 of 4 items pass | full-15, `signoff` bench, coverage | met |
-| mutants: 85% of 30, 70% of 20 in control | pass; survivors 16, 23 and 108 with their reasons in bench-01 | full-15, `signoff` mutants | met |
-| bench on both netlists from random starts | 24 of 24 pass | full-15, `signoff` gatesim | met |
-| scan shift through every chain | 16 chains of 443 to 444 flops, all pass | full-15, `make scan-flush` | met |
-| no control output unknown after reset (four-state) | pass on the final netlist | full-15, `make reset-x` | met |
-| power on the workload | 104.9 mW at TT | full-15 | reported |
+| `clk_core` 1111 ps, setup at SS, 5% OCV, 3% uncertainty | +27.5 ps | full-18 | met |
+| hold at SS, TT and FF, 8 ps uncertainty, mode `func` | +36.1, +21.5, +12.9 ps | full-18 | met |
+| scan shift 5000 ps, mode `shift` | setup +1,645.9 ps; hold +36.1 ps SS, +12.9 ps FF | full-18 | met |
+| insertion delay at most 350 ps (`clk_core`), 420 ps (divided) | 331.4, 358.9 (`clk_trc`), 311.9 (`clk_dbg`) ps at SS | full-18, `make clock-report` | met |
+| skew within each domain at most 80 ps | 33.4 (`clk_core`), 34.5 (`clk_trc`), 1.2 (`clk_dbg`) ps at SS | full-18, `make clock-report` | met |
+| skew between `clk_core` and each divided clock at exchanging flops, at most 80 ps | 33.2 (`clk_trc`), 12.5 (`clk_dbg`) ps at SS; 16.4 and 17.3 at FF | full-18, `make clock-report` | met |
+| clock pin slew (sign-off) at most 60 ps | 43.6 ps | full-18 | met |
+| slew at most 320 ps | 39 pins over, worst 724.2 ps at SS (`place5989/A`) | full-18 | **missed** |
+| about 48,000 cells | 51,479 placed cells besides macros, taps and fillers; 44,746 synthesized | full-18 | reported |
+| SLVT at most 25% of cells | 0.76% | full-18, `make final-report` | met |
+| utilization 54%, about 1.5:1 | 54% target for the outline; 60.9% of the core with macros and taps after routing; die 163.066 x 109.484 um | full-18 | reported |
+| static IR drop at most 3% per rail | 0.92% (6.46 mV) | full-18 | met |
+| routing on M7 and below, DRC, LVS, antennas | 0 router violations; the kit's deck, run on 38 of the die's 187 windows, found nothing outside the 15 rules that stock blocks break too (those markers are not judged); LVS traced metal to pins (the kit has no LVS deck); the kit has no antenna rules | full-18 | met as far as checked |
+| four branches a cycle sustained | `FIGURE retire_branches_per_cycle 4.000` at the reset configuration (SYNC_PERIOD 256) | full-18, bench run workload | met |
+| one segment a cycle with periodic syncs, 256/257 of four | `FIGURE retire_branches_per_cycle_one_segment 3.984` | full-18, bench run workload | met |
+| one beat a trace cycle when saturated | `FIGURE trace_beats_per_cycle 1.000` | full-18, bench run workload | met |
+| testbench on RTL, coverage 90% | 16 of 16 items pass; lines and branches 100% | full-18, `signoff` bench, coverage | met |
+| mutants: 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20; survivors 12, 14, 16 and 29 (runs bench-02) | full-18, `signoff` mutants | met |
+| bench on both netlists from random starts | 24 of 24 pass | full-18, `signoff` gatesim | met |
+| scan shift through every chain | 16 chains of 452 to 453 flops, all pass | full-18, `make scan-flush` | met |
+| no control output unknown after reset (four-state) | pass on the final netlist | full-18, `make reset-x` | met |
+| power on the workload | 105.2 mW at TT | full-18 | reported |
 
 What this does not cover:
 
@@ -94,7 +89,7 @@ What this does not cover:
   their power and the IR drop are estimates.
 - The deck ran on 38 of 187 windows of the die, as sign-off draws them.
 
-The runs are recorded in `runs/runs.rst`, and the congestion map of the routed block of full-15
+The runs are recorded in `runs/runs.rst`, and the congestion map of the routed block of full-18
 is `runs/congestion.png`.
 
 ## Release 1.0
@@ -102,10 +97,10 @@ is `runs/congestion.png`.
 Release 1.0 is commit d2afd80, and it is **not signed off**. On a clean checkout of that commit,
 `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` (run full-15) gave SIGNOFF OPEN and passed every
 own check, and `signoff run signoff/trenc.toml --release` then failed, because the one-segment
-goal stands open (runs release-01). Later commits add records only.
+goal stood open (runs release-01). Commit 116bba1 changes the RTL and the power grid, and it has
+not been through a release run.
 
-Closed and open are as in Status. The hand-off views are built from the final database by these
-commands, into `build/handoff/`:
+The hand-off views are built from the final database by these commands, into `build/handoff/`:
 
 | view | command |
 |---|---|
@@ -125,8 +120,9 @@ what a parent needs: pins by edge, insertion delay as source latency, the divide
 
 Limits that the design states:
 
-- the loop of one segment a cycle with periodic syncs runs at 3.860 branches a cycle, not 256/257
-  of four (see Status);
+- a one-segment loop reaches 256/257 of four only while its packets are short enough to fit the
+  packetizer's 192-bit accumulator while a sync goes out (15-bit INDEX packets do, specification
+  section Sustained rate);
 - the register file's model is typical only, so its paths, power and IR drop are estimates;
 - in a timing session of your own, mode `shift` can show hold misses at some `scan_out` pins
   that sign-off does not, because the case analysis on `test_mode` disables the arcs through
