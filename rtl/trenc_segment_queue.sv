@@ -136,6 +136,25 @@ module trenc_segment_queue (
     end
   end
 
+  // Flag a write with no free slot
+  // The first entry finds none in a full queue that does not issue, the second in a queue
+  // that holds 16 entries without it.
+  logic write_lost;
+
+  assign write_lost = (write_valid[0] & ~issue & occupied_q[DEPTH - 1])
+                    | (write_valid[1] & (issue ? occupied_q[DEPTH - 1] : occupied_q[DEPTH - 2]));
+
+  // Check only once a reset has been seen, because every register starts at a random value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst_core) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (!write_lost);
+    end
+  end
+
   // Drive the head from slot 0
   assign head_valid = occupied_q[0];
   assign head_kind = slot_q[0].kind;

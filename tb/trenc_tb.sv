@@ -860,7 +860,9 @@ module trenc_tb;
     if (write) begin
       dbg_in_data = data;
       host_edge();
-      if (!host_in_taken) bench_fail("dbg_in_ready fell between the command word and the data word");
+      if (!host_in_taken && address != REG_CTRL) begin
+        bench_fail("dbg_in_ready fell between the command word and the data word");
+      end
       while (!host_in_taken) begin
         host_edge();
         waited++;
@@ -1402,6 +1404,11 @@ module trenc_tb;
     ready_percent = 50;
     cycles(1500);
     finish_run();
+
+    // Start the full-queue toggle case from power-on with a new decoder
+    progress("enable and disable against a full segment queue, from a fresh power-on");
+    fresh_bench();
+    run_toggle_full();
   endtask
 
   // Run 3: periodic syncs and fresh decoders
@@ -2393,6 +2400,450 @@ module trenc_tb;
     finish_run();
   endtask
 
+  // Full-rate debug link: dbg_in_valid stays 1 from word to word and every
+  // response is taken at the edge that offers it. A word may be held off for
+  // any number of edges, so each wait has a limit rather than a latency.
+  typedef struct packed {
+    logic write;
+    logic [7:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] mask;
+  } link_command_t;
+
+  localparam int LINK_WORD_LIMIT = 1000;
+  bit link_ctrl = 0;
+  int link_disables = 0;
+  int link_word_held = 0;
+  bit link_failed = 0;
+
+  function automatic link_command_t link_write_command(logic [7:0] address, logic [31:0] data,
+                                                       logic [31:0] expected);
+    link_command_t command;
+    command.write = 1'b1;
+    command.address = address;
+    command.data = data;
+    command.expected = expected;
+    command.mask = '1;
+    return command;
+  endfunction
+
+  function automatic link_command_t link_read_command(logic [7:0] address, logic [31:0] expected,
+                                                      logic [31:0] mask);
+    link_command_t command;
+    command.write = 1'b0;
+    command.address = address;
+    command.data = '0;
+    command.expected = expected;
+    command.mask = mask;
+    return command;
+  endfunction
+
+  // Offer one word; a disable is noted when its command word first goes out
+  function automatic void link_offer(link_command_t command, bit data_word);
+    dbg_in_valid = 1'b1;
+    if (data_word) begin
+      dbg_in_data = command.data;
+    end
+    else begin
+      dbg_in_data = {command.write, 23'd0, command.address};
+      if (command.write && command.address == REG_CTRL) begin
+        enable_state = 2;
+        if (!command.data[0] && link_ctrl) begin
+          stream_check.note_disable(core_cycle);
+          link_disables++;
+        end
+      end
+    end
+  endfunction
+
+  // Run commands back to back. A held edge is one at which a word waited
+  // while no response was due, so at which the link would be ready if the
+  // queue had room.
+  task automatic link_run(input link_command_t commands[$], input string label, output int held_command[$],
+                          output int held_data[$]);
+    int offered;
+    bit data_word;
+    int finished;
+    int answered;
+    int held;
+    int waited;
+    int response_wait;
+    bit response_due;
+    held_command.delete();
+    held_data.delete();
+    if (commands.size() == 0) return;
+    dbg_out_ready = 1'b1;
+    host_edge();
+    offered = 0;
+    data_word = 0;
+    finished = 0;
+    answered = 0;
+    held = 0;
+    waited = 0;
+    response_wait = 0;
+    link_offer(commands[0], 0);
+    while (answered < commands.size()) begin
+      host_edge();
+      response_due = finished > answered;
+
+      // Take the response of the oldest finished command
+      if (host_out_taken) begin
+        if (!response_due) begin
+          bench_fail("debug response offered with no command waiting for one");
+        end
+        else begin
+          if ((host_out_word & commands[answered].mask) != (commands[answered].expected & commands[answered].mask)) begin
+            bench_fail($sformatf("%s of register %h answers %h, expected %h under mask %h",
+                                 commands[answered].write ? "write" : "read", commands[answered].address,
+                                 host_out_word, commands[answered].expected, commands[answered].mask));
+          end
+          if (label != "") begin
+            progress($sformatf("%s command %0d (%s %h) answered, held %0d+%0d edges (command+data)", label, answered,
+                               commands[answered].write ? "write" : "read", commands[answered].data,
+                               held_command[answered], held_data[answered]));
+          end
+          answered++;
+          response_wait = 0;
+        end
+      end
+      else if (response_due) begin
+        response_wait++;
+        if (response_wait > LINK_WORD_LIMIT) begin
+          bench_fail($sformatf("no debug response within %0d edges after the last word", LINK_WORD_LIMIT));
+          link_failed = 1;
+          break;
+        end
+      end
+
+      // Move on after a taken word, or count the edge as held
+      if (offered < commands.size()) begin
+        if (host_in_taken) begin
+          if (response_due) bench_fail("debug word taken while a response was waiting");
+          if (data_word) held_data.push_back(held);
+          else held_command.push_back(held);
+
+          // Only the data word of a CTRL write may be held
+          if (held > 0 && !(data_word && commands[offered].address == REG_CTRL)) begin
+            bench_fail($sformatf("%s word of the %s of register %h held for %0d edges", data_word ? "data" : "command",
+                                 commands[offered].write ? "write" : "read", commands[offered].address, held));
+          end
+
+          // Track CTRL as written, since the next command goes out before the response
+          if (data_word && commands[offered].address == REG_CTRL) link_ctrl = commands[offered].data[0];
+          held = 0;
+          waited = 0;
+          if (commands[offered].write && !data_word) begin
+            data_word = 1;
+          end
+          else begin
+            if (!commands[offered].write) held_data.push_back(0);
+            finished++;
+            offered++;
+            data_word = 0;
+          end
+          if (offered < commands.size()) link_offer(commands[offered], data_word);
+          else dbg_in_valid = 1'b0;
+        end
+        else begin
+          waited++;
+          if (!response_due) held++;
+          if (waited > LINK_WORD_LIMIT) begin
+            bench_fail($sformatf("debug %s word of command %0d not taken within %0d edges",
+                                 data_word ? "data" : "command", offered, LINK_WORD_LIMIT));
+            link_failed = 1;
+            break;
+          end
+        end
+        link_word_held = held;
+      end
+    end
+    dbg_in_valid = 1'b0;
+    dbg_in_data = 32'($urandom);
+    link_word_held = 0;
+  endtask
+
+  task automatic link_single(link_command_t command);
+    link_command_t commands[$];
+    int held_command[$];
+    int held_data[$];
+    commands.push_back(command);
+    link_run(commands, "", held_command, held_data);
+    if (command.write && command.address == REG_CTRL) begin
+      cycles(3);
+      enable_state = link_ctrl ? 1 : 0;
+    end
+  endtask
+
+  // Clear the bench for a second case in one run: power_up then resets every
+  // domain, and the new decoder and checker start from its first beat
+  task automatic fresh_bench();
+    recording = 0;
+    phase_check_on = 0;
+    stall_rule_on = 0;
+    core_mode = CORE_IDLE;
+    ready_mode = READY_ALWAYS;
+    group_queue.delete();
+    enable_state = 0;
+    host_out_random = 0;
+    dbg_in_valid = 1'b0;
+    dbg_out_ready = 1'b0;
+    cycles(4);
+    store = new();
+    decoder = new(store, 0);
+    stream_check = new();
+    beats_taken = 0;
+    offer_pending = 0;
+    response_pending = 0;
+    response_taken_last = 0;
+    bubble_edges.delete();
+  endtask
+
+  // Group of one close that leaves two branches open: a conditional branch,
+  // an indirect branch and two conditional branches
+  function automatic group_t toggle_group();
+    group_t group;
+    group = idle_group();
+    set_lane(group, 0, 2'd0, 1'($urandom), random_address());
+    set_lane(group, 1, 2'd2, 1'b1, random_address());
+    set_lane(group, 2, 2'd0, 1'($urandom), random_address());
+    set_lane(group, 3, 2'd0, 1'($urandom), random_address());
+    return group;
+  endfunction
+
+  // Present groups behind the stopped bus until rt_stall_req holds the core
+  task automatic toggle_fill();
+    longint groups_before;
+    longint lanes_before;
+    longint start_cycle;
+    longint first_rise;
+    longint hold_start;
+    int held;
+    int waited;
+    groups_before = presented_groups;
+    lanes_before = accepted_lanes;
+    start_cycle = core_cycle;
+    first_rise = -1;
+    hold_start = -1;
+    held = 0;
+    waited = 0;
+    core_mode = CORE_QUEUE;
+    while (held < 100 && waited < 5000) begin
+      while (group_queue.size() < 4) group_queue.push_back(toggle_group());
+      cycles(1);
+      waited++;
+      if (stall_last) begin
+        if (first_rise < 0) begin
+          first_rise = core_cycle;
+          progress($sformatf("rt_stall_req first rose at cycle %0d, %0d groups accepted", first_rise,
+                             presented_groups - groups_before));
+        end
+        if (held == 0) hold_start = core_cycle;
+        held++;
+      end
+      else begin
+        held = 0;
+      end
+    end
+    group_queue.delete();
+    core_mode = CORE_IDLE;
+    cycles(20);
+    progress($sformatf("%0d groups (%0d branches) accepted in %0d cycles, rt_stall_req high from cycle %0d on",
+                       presented_groups - groups_before, accepted_lanes - lanes_before, core_cycle - start_cycle,
+                       hold_start));
+    if (held < 100) bench_fail("rt_stall_req never held the core off with the trace bus stopped");
+    if (!stall_last) bench_fail("rt_stall_req fell with the trace bus stopped and the queue full");
+  endtask
+
+  // Reference for the stream: after the anchor sync, one segment for each
+  // accepted close, the open segment as DRAIN_LIT, then one END for each
+  // disable. Syncs and the END ahead of a sync are left out before the drain.
+  task automatic toggle_check(int disables);
+    string expected[$];
+    string decoded[$];
+    int closes;
+    int open_lanes;
+    bit anchored;
+    bit tail;
+    bit sync_end;
+    int ends;
+    int first_difference;
+    trace_event item;
+    closes = 0;
+    open_lanes = 0;
+    anchored = 0;
+    foreach (stream_check.lanes[index]) begin
+      if (stream_check.lanes[index].status != LANE_ACCEPTED) begin
+        bench_fail($sformatf("branch of cycle %0d not surely accepted", stream_check.lanes[index].cycle));
+      end
+      else if (!anchored) begin
+        anchored = 1;
+      end
+      else begin
+        open_lanes++;
+        if (stream_check.lanes[index].kind >= 2 || open_lanes == 48) begin
+          closes++;
+          open_lanes = 0;
+        end
+      end
+    end
+    repeat (closes) expected.push_back("segment");
+    if (open_lanes > 0) expected.push_back($sformatf("DRAIN_LIT length %0d", open_lanes));
+    repeat (disables) expected.push_back("END");
+
+    // Map the decoded events to the same words
+    tail = 0;
+    ends = 0;
+    foreach (decoder.events[index]) begin
+      item = decoder.events[index];
+      sync_end = item.kind == EV_END && index + 1 < decoder.events.size()
+                 && decoder.events[index + 1].kind == EV_SYNC
+                 && decoder.events[index + 1].bit_position == item.end_position;
+      case (item.kind)
+        EV_SYNC: if (tail) decoded.push_back(item.describe());
+        EV_HIT, EV_LITERAL: decoded.push_back("segment");
+        EV_DRAIN: begin
+          decoded.push_back($sformatf("DRAIN_LIT length %0d", item.length));
+          tail = 1;
+        end
+        EV_END: begin
+          if (tail || !sync_end) begin
+            decoded.push_back("END");
+            ends++;
+            tail = 1;
+          end
+        end
+        default: decoded.push_back(item.describe());
+      endcase
+    end
+    progress($sformatf("reference: %0d segments, %s, %0d ENDs", closes,
+                       open_lanes > 0 ? $sformatf("DRAIN_LIT of %0d branches", open_lanes) : "no DRAIN_LIT",
+                       disables));
+    progress($sformatf("decoded: %0d records after the anchor sync, %0d ENDs", decoded.size(), ends));
+    first_difference = -1;
+    for (int index = 0; index < expected.size() || index < decoded.size(); index++) begin
+      if (index >= expected.size() || index >= decoded.size() || expected[index] != decoded[index]) begin
+        first_difference = index;
+        break;
+      end
+    end
+    if (first_difference >= 0) begin
+      bench_fail($sformatf("decoded record %0d is %s, the reference gives %s", first_difference,
+                           first_difference < decoded.size() ? decoded[first_difference] : "nothing",
+                           first_difference < expected.size() ? expected[first_difference] : "nothing"));
+    end
+    if (ends != disables) begin
+      bench_fail($sformatf("%0d disables found trace enabled and %0d ENDs arrived, %0d lost", disables, ends,
+                           disables - ends));
+    end
+  endtask
+
+  // Sum the held edges of a sequence
+  function automatic void toggle_report(string label, int held_command[$], int held_data[$]);
+    int most;
+    int total;
+    most = 0;
+    total = 0;
+    foreach (held_command[index]) begin
+      total += held_command[index] + held_data[index];
+      if (held_command[index] + held_data[index] > most) most = held_command[index] + held_data[index];
+    end
+    progress($sformatf("%s: %0d writes, %0d held edges in all (%0d core cycles), at most %0d on one write", label,
+                       held_command.size(), total, 4 * total, most));
+  endfunction
+
+  localparam int TOGGLE_RELEASE_EDGES = 32;
+
+  // Enable and disable written while the segment queue is full behind a
+  // stopped trace bus: every disable must still send its END
+  task automatic run_toggle_full();
+    link_command_t first[$];
+    link_command_t burst[$];
+    int held_command[$];
+    int held_data[$];
+    int disables_before;
+    longint start_cycle;
+    bit writes_done;
+    bit released;
+    int pairs;
+    pairs = 20;
+    void'($value$plusargs("toggle_pairs=%d", pairs));
+    power_up();
+    link_ctrl = 0;
+    link_disables = 0;
+    link_failed = 0;
+
+    // Give every close a sync marker, so that each group writes two entries
+    progress("SYNC_PERIOD 1, trace enabled, trace bus stopped");
+    stream_check.note_period(core_cycle, 1);
+    link_single(link_write_command(REG_SYNC_PERIOD, 32'd1, 32'd1));
+    stream_check.note_period(core_cycle, 1);
+    link_single(link_write_command(REG_CTRL, 32'd1, 32'd1));
+    ready_mode = READY_NEVER;
+    cycles(10);
+
+    // Fill the buffer, the packetizer and the segment queue, after an anchor
+    // group without a close so that the first marker follows a close
+    group_queue.push_back(conditional_group(1));
+    toggle_fill();
+    link_single(link_read_command(REG_STATUS, 32'h2, 32'h6));
+
+    // Toggle at full rate; a word held off with the bus stopped releases it
+    for (int pair = 0; pair < 2; pair++) begin
+      first.push_back(link_write_command(REG_CTRL, 32'd1, 32'd1));
+      first.push_back(link_write_command(REG_CTRL, 32'd0, 32'd0));
+    end
+    for (int pair = 0; pair < pairs; pair++) begin
+      burst.push_back(link_write_command(REG_CTRL, 32'd1, 32'd1));
+      burst.push_back(link_write_command(REG_CTRL, 32'd0, 32'd0));
+    end
+    writes_done = 0;
+    released = 0;
+    fork
+      begin
+        progress("enable, disable, enable, disable, the first enable rewriting 1");
+        start_cycle = core_cycle;
+        link_run(first, "first", held_command, held_data);
+        progress($sformatf("four writes in %0d core cycles, %0d disables noted, rt_stall_req %0d",
+                           core_cycle - start_cycle, link_disables, stall_last));
+        toggle_report("first", held_command, held_data);
+        cycles(40);
+        progress($sformatf("%0d cycles later rt_stall_req is %0d", 40, stall_last));
+        if (!link_failed) begin
+          progress($sformatf("%0d enable and disable pairs back to back", pairs));
+          disables_before = link_disables;
+          start_cycle = core_cycle;
+          link_run(burst, "burst", held_command, held_data);
+          progress($sformatf("%0d writes in %0d core cycles, %0d disables noted, rt_stall_req %0d", burst.size(),
+                             core_cycle - start_cycle, link_disables - disables_before, stall_last));
+          toggle_report("burst", held_command, held_data);
+        end
+        writes_done = 1;
+      end
+      begin
+        while (!writes_done && link_word_held < TOGGLE_RELEASE_EDGES) cycles(1);
+        if (!writes_done) begin
+          progress($sformatf("a debug word held for %0d edges with the bus stopped: releasing the bus",
+                             link_word_held));
+          ready_mode = READY_ALWAYS;
+          released = 1;
+        end
+      end
+    join
+    cycles(3);
+    enable_state = link_ctrl ? 1 : 0;
+
+    // Release the bus and decode
+    if (!released) begin
+      cycles(20);
+      if (!stall_last) bench_fail("rt_stall_req fell before the trace bus was released");
+      progress($sformatf("rt_stall_req still %0d, releasing the trace bus", stall_last));
+    end
+    ready_mode = READY_ALWAYS;
+    finish_run();
+    toggle_check(link_disables);
+  endtask
+
   // Watchdog
   initial begin
     #200us;
@@ -2426,6 +2877,7 @@ module trenc_tb;
       "counts": run_counts();
       "poweron": run_poweron();
       "random": run_random();
+      "toggle_full": run_toggle_full();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     progress($sformatf("done at cycle %0d, %0d beats, %0d accepted branches", core_cycle, beats_taken, accepted_lanes));
