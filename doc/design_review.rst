@@ -205,9 +205,92 @@ Cases on the refined plan
    * - S10
      - Found by reasoning while the bound of S9 was checked, and older than
        it. With the trace bus stopped, issue blocked and the segment queue
-       full, a second enable and disable from the host would write an END for
-       which the queue has no slot, and the END would be lost. The case has not
-       been run in the bench.
-     - Open. A disable's entries would have to wait for free slots, or the
-       debug link would have to hold ``CTRL`` writes meanwhile.
-     - none yet
+       full, a second enable and disable from the host write an END for which
+       the queue has no slot, and the END is lost. Bench run toggle_full on
+       the RTL of Release 1.0.1 stopped at the queue's assertion at the sixth
+       disable. With assertions off, 16 of the 22 ENDs did not arrive. The
+       first two pairs alone fit, because the queue stopped draining at 9
+       entries in that run.
+     - Fixed in Release 1.1. The debug link takes the data word of a
+       ``CTRL`` write only if the queue held at most 14 entries four cycles
+       before, and the bound of 16 entries holds for any sequence of writes
+       and resets (*Towanda-TRENC Specification*, section Stall threshold).
+     - bench run toggle_full, also the last part of bench run stall; runs
+       bench-03
+
+Cases on the hold of ``CTRL`` writes
+====================================
+
+The rule of S10 was reviewed by working cases through the requirements, the
+specification and the change alone: the S10 case, a reset of each domain in
+mid-drain, enable and disable pairs at the link's full rate, a disable against
+a periodic sync and the sustained rate. Each of these held. The findings below
+came from that review, and its remarks on wording were taken into the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 36 22
+
+   * - id
+     - case
+     - disposition
+     - test or run
+   * - H1
+     - The text gave the drain at the end of cycle d+3 without saying why a
+       group of cycle d+1 could not take the queue's two write slots there,
+       and one step of the proof depended on it.
+     - The core side loads the new enable together with the group of cycle
+       d+1, so that group is dropped and the group of cycle d is the last one
+       accepted, written at the end of d+2. The text now says so, and the
+       proof was rewritten so that it holds for a drain up to seven cycles
+       after its data word.
+     - queue assertion in every bench run
+   * - H2
+     - "A held disable leaves trace on" described a case that cannot occur.
+       While trace is enabled the queue holds at most 14 entries, so a held
+       write always finds trace disabled.
+     - Text corrected in both documents.
+     - bench run toggle_full
+   * - H3
+     - A held write blocks the whole link. A host that stops the trace bus,
+       disables, enables and restarts the bus only when the enable completes
+       waits for ever, and it cannot read ``STATUS`` meanwhile.
+     - Kept, and stated as a rule for the host in *Towanda-TRENC Ports and
+       Registers*, section Debug link. Letting the core-side enable rise only
+       while the queue has room would avoid the hold, but an enable and
+       disable sent in that time would then give no END. This stays open.
+     - none
+   * - H4
+     - The ports document did not say which cycle's occupancy decides the
+       hold, nor how each reset releases it.
+     - The cycle-exact rule and the releases are in the Debug link section
+       and in Requests that meet.
+     - bench run toggle_full (hold and release with the bus stopped); resets
+       during a hold are not run
+   * - H5
+     - A debug reset disables trace at the third or fourth ``clk_core`` edge
+       after the pin falls, not the second or third as written, because the
+       enable register follows the two synchronizer flops.
+     - Text corrected (section Debug reset in the core domain). This is older
+       than the change.
+     - bench run reset_dbg
+   * - H6
+     - The outcome of a periodic marker found at a boundary in the cycles of
+       a disable was not stated.
+     - A marker that the last accepted group places is written ahead of the
+       drain, and one due in the cycle that decides the disable is dropped
+       (Requests that meet).
+     - not run
+   * - H7
+     - The change came with no test, and the queue's assertion had not been
+       seen to fail.
+     - Bench run toggle_full was written from the specification and run on
+       the RTL of Release 1.0.1 first, where the assertion failed.
+     - runs bench-03
+   * - H8
+     - The new path from ``occupied_q[14]`` in the queue to ``in_ready_q`` in
+       the debug link crosses the die from the north band to the south edge
+       and must close in one ``clk_core`` period.
+     - It is timed at one ``clk_core`` period with no exception, and the ECO
+       buffers it beside the queue.
+     - runs release-11, paths through the ECO cells

@@ -260,6 +260,19 @@ value (0 for an unknown address).
 The link handles one command at a time. ``dbg_in_ready`` stays 1 between the
 command word and the data word of a write, falls at the edge that takes the
 last word of a command, and rises again at the edge that takes its response.
+The data word of a ``CTRL`` write is the exception. While the link waits for
+it, ``dbg_in_ready`` is 1 in a ``clk_dbg`` cycle only if the segment queue held
+at most 14 entries in the ``clk_core`` cycle that ended at the edge that began
+it. The occupancy counts the entries that the path builder has written and the
+queue has not yet issued. The queue exceeds 14 entries only after a disable,
+by a write or a debug reset, while the recent-path buffer grants no issue, so
+a ``CTRL`` write sent while trace is enabled is never held. The hold lets a
+disable always find slots for its DRAIN_LIT and END.
+
+While a data word is held, the host can send no other command, since the link
+handles one command at a time, and only a debug reset abandons the write. The
+hold lasts as long as the trace bus is stopped, so the host must not make the
+restart of the trace bus depend on the completion of a ``CTRL`` write.
 ``dbg_out_valid`` rises at the edge that takes the last word, so the response
 can be taken at the next ``clk_dbg`` edge. ``dbg_out_data`` changes only at an
 edge at which ``dbg_out_valid`` rises, and holds the last response in between. A read returns the register value at
@@ -424,7 +437,21 @@ Requests that meet
        Segments closed before the group are sent normally.
    * - A disable while a periodic sync request waits for a boundary.
      - The request is dropped, because the next enable starts with an anchor
-       sync. A pending restart mark is kept and is carried by that sync.
+       sync. A pending restart mark is kept and is carried by that sync. A
+       marker that the last accepted group places at its own boundary is
+       written ahead of the drain, and an idle-boundary marker due in the
+       cycle in which the disable is decided is dropped with the request.
+   * - A ``CTRL`` write after a disable whose entries wait in the segment
+       queue, with more than 14 entries there (the trace bus stopped or
+       slow).
+     - The command word is taken, and the data word is held with
+       ``dbg_in_ready`` at 0 until the queue has issued down to 14 entries.
+       The write then takes effect as any other, and its response follows.
+       Trace is disabled throughout the hold, so every later disable that
+       finds trace enabled gets its END, in order, and enable and disable
+       pairs at the link's full rate lose nothing. A debug reset abandons a
+       held write, a core reset clears the queue and releases it, and a
+       trace reset lets the queue issue again.
    * - The core's two groups after ``rt_stall_req`` rises.
      - Both are accepted and the queue does not overflow.
    * - ``div_phase``.

@@ -189,8 +189,8 @@ where ``rst_dbg_core`` is ``rst_dbg_n`` inverted and passed through two
 pin falls until the second or third edge after the pin rises. By then
 ``rst_dbg`` has cleared ``CTRL.enable``, because a pin that is low for four
 ``clk_dbg`` periods asserts ``rst_dbg`` before it rises. A debug reset alone
-therefore disables trace in the core domain two or three ``clk_core`` edges
-after the pin falls.
+therefore disables trace in the core domain at the third or fourth
+``clk_core`` edge after the pin falls, the edge after ``rst_dbg_core`` rises.
 
 Minimum length
 --------------
@@ -320,9 +320,43 @@ marker, because the marker waits while ``rt_stall_req`` is 1. The DRAIN_LIT and
 END of a disable add 2. The queue therefore holds at most
 4 + k + 2(5 - k) + k + 2 = 16 entries, even if nothing issues.
 
-The bound counts one disable. With the trace bus stopped, issue blocked and the
-queue full, a second enable and disable from the host add one more END, and the
-queue has no slot for it. This case is open (design review S10).
+The bound counts the entries of one disable. With the trace bus stopped, issue
+blocked and the queue full, a second enable and disable from the host would add
+one more END for which the queue has no slot (*Towanda-TRENC Design Review*,
+row S10). The debug link therefore takes the data word of a ``CTRL`` write only
+if the queue held at most 14 entries four cycles before, and holds
+``dbg_in_ready`` at 0 until then (see *Towanda-TRENC Ports and Registers*,
+section Debug link). The rule holds every ``CTRL`` write, whatever its value.
+
+For a data word taken at the end of cycle d, the link reads the occupancy of
+cycle d-4. The core side loads the new enable at the end of cycle d+1, so the
+group presented in cycle d is the last one accepted, and its entries are
+written at the end of cycle d+2. The DRAIN_LIT and END of a disable are
+written at the end of cycle d+3. The data words of two ``CTRL`` writes are at
+least three ``clk_dbg`` cycles (12 core cycles) apart, because each write has a
+command word and a response. A debug reset disables without a data word, but
+only after an enable, and the enable's data word was checked like any other.
+
+Suppose that two disables write their entries after the end of cycle q-1, and
+take the last two of them. From the cycle in which the core side sees the
+earlier disable until the next enable takes effect, the path builder accepts
+no group and writes no marker. Its only writes in that time are the disable's
+own entries, written by the end of cycle d+3. The next ``CTRL`` data word is
+taken at least 12 cycles after d, or after the debug reset has ended (at least
+16 cycles after the entries) for a disable by a debug reset, so the link
+checks that word in cycle d+8 or later. The check counts the earlier
+disable's entries and every group and marker written before them, and finds
+at most 14 entries. After the check, a group or a marker needs
+``rt_stall_req`` at 0 in a cycle after q, and no cycle before the highest
+occupancy has that. Only the entries of the last disable follow, so the queue
+holds at most 16 entries for any sequence of writes and resets. The argument
+holds for a drain written up to seven cycles after its data word.
+
+While trace is enabled the queue holds at most 14 entries, so a ``CTRL``
+write sent then is never held. Only a write sent after a disable, while the
+disable's entries wait behind a stopped or slow trace bus, is held, and it
+waits until the queue has issued down to 14 entries or a core reset clears
+the queue. A trace reset lets the queue issue again.
 
 At one segment a cycle, every periodic sync leaves one more entry in the queue.
 The queue settles at 4 entries, and a sync takes it to 5. The request is then

@@ -53,6 +53,7 @@ module trenc (
   logic        status_error_clear;
   logic        status_enabled;
   logic        status_buffer_empty;
+  logic        queue_nearly_full;
 
   // Path builder to segment queue
   logic [1:0]   write_valid;
@@ -156,7 +157,8 @@ module trenc (
     .head_target       (head_target),
     .head_sync_reason  (head_sync_reason),
     .head_restart      (head_restart),
-    .rt_stall_req      (rt_stall_req)
+    .rt_stall_req      (rt_stall_req),
+    .queue_nearly_full (queue_nearly_full)
   );
 
   trenc_dictionary u_dictionary (
@@ -234,7 +236,8 @@ module trenc (
     .status_error_clear  (status_error_clear),
     .status_error        (status_error),
     .status_enabled      (status_enabled),
-    .status_buffer_empty (status_buffer_empty)
+    .status_buffer_empty (status_buffer_empty),
+    .queue_nearly_full   (queue_nearly_full)
   );
 
 endmodule

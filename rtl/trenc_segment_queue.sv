@@ -23,7 +23,8 @@ module trenc_segment_queue (
   output logic [47:0]  head_target,
   output logic [1:0]   head_sync_reason,
   output logic         head_restart,
-  output logic         rt_stall_req
+  output logic         rt_stall_req,
+  output logic         queue_nearly_full
 );
 
   localparam int DEPTH = 16;
@@ -166,5 +167,6 @@ module trenc_segment_queue (
   assign head_sync_reason = slot_q[0].sync_reason;
   assign head_restart = slot_q[0].restart;
   assign rt_stall_req = stall_q;
+  assign queue_nearly_full = occupied_q[DEPTH - 2];
 
 endmodule

@@ -46,8 +46,40 @@ and one END leave room. Bursts of 0 to 4 pairs passed, 4 pairs filled the queue 
 entries, and 5 pairs reached the assertion. The reasoning of S10 holds, but it needs a queue that
 is full when the second pair arrives.
 
-Until the fix, the ``stall`` run, the gate-level simulations and the mutant count are listed in
-``tb/pending``.
+Until the fix, the ``stall`` run, the gate-level simulations and the mutant count were listed in
+``tb/pending`` (commit 7d66beb).
+
+Fix
+---
+
+The debug link takes the data word of a ``CTRL`` write only if the segment queue held at most 14
+entries four core cycles before, and holds ``dbg_in_ready`` at 0 until then. The queue exceeds 14
+entries only after a disable whose entries wait behind a stopped bus, so trace is always disabled
+while a write is held, and the next disable finds the two slots that its DRAIN_LIT and END need.
+The rule and the bound of 16 entries for any sequence of writes and resets are in the
+specification (section Stall threshold), and the port behaviour in *Towanda-TRENC Ports and
+Registers* (section Debug link). The RTL change is a new input of the debug link from
+``occupied_q[14]`` and a term in the next value of ``in_ready_q``.
+
+On the changed RTL, ``toggle_full`` passes (seed 1)::
+
+    [1346.0 ns] toggle_full: burst: 40 writes, 37 held edges in all (148 core cycles), at most 37 on one write
+    [2915.0 ns] toggle_full: reference: 138 segments, DRAIN_LIT of 2 branches, 22 ENDs
+    [2915.0 ns] toggle_full: decoded: 161 records after the anchor sync, 22 ENDs
+    BENCH PASS
+
+The first held write waited until the bench released the bus after 32 ``clk_dbg`` edges, and the
+rest of the burst then ran unheld. ``make bench`` passes all twelve runs with the figures
+unchanged (4.000, 3.984, 1.000, 4.000). ``signoff run signoff/trenc.toml --only
+design,bench,coverage,mutants`` passed: bench 16 of 16 items, coverage of 806 of 806 lines and
+245 of 245 branches, and 26 of 30 mutants and 20 of 20 in control logic caught, with the same
+survivors as before (12, 14, 16 and 29). No mutant of the draw lies in the new hold term, so the
+mutants say nothing about it. The gate-level
+simulations run on the ECO's netlists (runs release-11).
+
+The queue's assertion fired at power-on in 13 of 60 seeds in its first version, before any reset,
+because the registers start at random values. It now checks only after ``rst_core`` has been
+seen, and seeds 5, 13 and 16, which failed, now pass run ``counts``.
 
 Not run
 -------
