@@ -400,9 +400,24 @@ foreach pin $stranded {
 }
 
 # Make the scripted change
+# Repair then works only on the nets that the change touched, so that a
+# hold repair that the change starts does not also work its margin on paths
+# that the change left alone (one input of the debug link in the first
+# trial of Release 1.1's change).
+set held_nets {}
 if {$change ne ""} {
   puts "ECO: change script $change"
   source $change
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]
+        || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+  puts "ECO: [llength $held_nets] nets that the change did not touch are held from repair"
 }
 
 # Estimate the wires for repair
@@ -430,6 +445,9 @@ if {[sta::worst_slack_cmd max] < 0} {
 }
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin 5 -verbose
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 
 # Legalize only new, resized and moved cells
