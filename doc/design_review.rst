@@ -293,4 +293,4 @@ came from that review, and its remarks on wording were taken into the text.
        and must close in one ``clk_core`` period.
      - It is timed at one ``clk_core`` period with no exception, and the ECO
        buffers it beside the queue.
-     - runs release-11, paths through the ECO cells
+     - runs release-03, paths through the ECO cells

@@ -75,7 +75,7 @@ design,bench,coverage,mutants`` passed: bench 16 of 16 items, coverage of 806 of
 245 of 245 branches, and 26 of 30 mutants and 20 of 20 in control logic caught, with the same
 survivors as before (12, 14, 16 and 29). No mutant of the draw lies in the new hold term, so the
 mutants say nothing about it. The gate-level
-simulations run on the ECO's netlists (runs release-11).
+simulations run on the ECO's netlists (runs release-03).
 
 The queue's assertion fired at power-on in 13 of 60 seeds in its first version, before any reset,
 because the registers start at random values. It now checks only after ``rst_core`` has been
