@@ -234,6 +234,26 @@ figures of full-19 and is written by ``signoff run signoff/trenc.toml --record``
      - 0
      - 51,481
      - 60.9%
+   * - full-21
+     - 983956d (Release 1.0.1), fresh clone beside the lock folder
+     - GDS and sign-off: SIGNOFF PASS (30 passed), release bars passed; final DEF and netlist equal to full-19's
+     - +33.2
+     - 0
+     - func +5.2 (FF); shift +5.2 (FF)
+     - 0
+     - 0
+     - 51,481
+     - 60.9%
+   * - eco-06
+     - S10 change as an ECO on full-20's database, flow of 66cd03e
+     - ECO, GDS and sign-off: SIGNOFF PASS (30 passed, frozen judged)
+     - +33.2
+     - 0
+     - func +5.2 (FF); shift +5.2 (FF)
+     - not run
+     - 0
+     - 51,487
+     - 60.9%
 
 Runs full-08 to full-12 are in the record full-08, full-13 and full-14 in the record full-13, the
 release run full-15 in release-01, its read-back in handoff-03 and the ECO stage shown on a change
@@ -242,3 +262,6 @@ sign-off results of full-05 to full-07 are in their records. Runs full-16 to ful
 of the RTL change of bench-02, are in the record full-16. The ECO trial on full-18's routed
 database that found the cause of its slew misses is eco-05, and full-19 and full-20 are in
 the record full-19.
+
+Run full-21 is the release run of Release 1.0.1, in the record release-02, and the ECO trials of
+Release 1.1 on full-20's database are in eco-06.
