@@ -10,62 +10,68 @@ divided clocks, an asynchronous timestamp clock (`clk_ts`), and a scan shift mod
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed block of run full-19: the dictionary row of four face-to-face macro
-pairs across the middle, the buffer pairs at the south edge, the retire pin group centred on the
-north edge and the trace and debug pins south.
+The picture is the routed block of run full-19 (Release 1.0.1): the dictionary row of four
+face-to-face macro pairs across the middle, the buffer pairs at the south edge, the retire pin
+group centred on the north edge and the trace and debug pins south.
 
 ## Status
 
-Run full-19 is `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` on a clean checkout of commit
-c56364c. It built the final database and views, and its sign-off failed only on the pending row
-for the slew misses of full-18, which had nothing left to cover. Commit 73effb6 removes that row
-and changes nothing else; `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` on the same build at
-73effb6, whose stamps found every stage's inputs unchanged, gave:
+Release 1.0.1 is commit 983956d, and it is **signed off**: its release run full-21, `make
+signoff NUM_CORES=7` on a fresh clone beside the lock folder, gave `SIGNOFF PASS trenc: 30
+passed; not applicable: frozen, antenna, rebuilt, levels` with all four own checks passing, and
+`signoff run signoff/trenc.toml --release` on that build passed too (runs release-02). The
+figures table below is full-19's, which full-21 repeated exactly.
 
-    signoff run: SIGNOFF PASS trenc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
-    own check scan-flush: PASS
-    own check reset-x: PASS
-    own check clock-report: PASS
-    own check final-report: PASS
+Release 1.1 adds the change of design review S10 to that layout as an ECO. Its trial on run
+full-20's database, which equals Release 1.0.1's by checksum, gave SIGNOFF PASS (30 passed,
+`lock` not applicable there) with `frozen` judged (runs eco-06). Its release run on a clean
+checkout has not been recorded yet, so Release 1.1 is not declared.
 
-Run full-20, `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` on a fresh clone of 73effb6 from
-synthesis on, gave the same SIGNOFF PASS, own checks and `runs/signoff.csv` (runs full-19).
-The block is **signed off** at commit 73effb6 (`lock` is not applicable in a clone with no lock
-folder beside it; `signoff lock` in the working repository passes). The figures below are
-full-19's and those of `runs/signoff.csv`, which it wrote.
+### What Release 1.1 changes
 
-Closed since run full-18:
+Release 1.1 is Release 1.0.1's layout with one functional change, made as a scripted ECO on its
+routed database. Design review row S10, found by reasoning, is now a failing bench run: with the
+trace bus stopped and the segment queue full, enable and disable pairs from the host wrote ENDs
+for which the queue had no slot. On Release 1.0.1's RTL, bench run `toggle_full` (also the end of
+the `stall` run) stopped at the queue's new assertion at the sixth disable, and without
+assertions 16 of 22 ENDs never arrived (runs bench-03). The debug link now takes the data word of
+a `CTRL` write only if the queue held at most 14 entries four cycles before, so every disable
+finds slots for its DRAIN_LIT and END, and the queue's bound of 16 holds for any sequence of
+writes and resets (Towanda-TRENC Specification, section Stall threshold). The rule was reviewed by working
+cases through the documents and the change alone. Its findings H1 to H8 and their dispositions
+are in the design review. The packet stream and the queue's write protocol are unchanged, so the
+Python model and the Murphi models are unchanged too.
 
-- Slew: full-18 missed 320 ps at 39 pins, up to 724 ps, on nets whose global routes ran round
-  the die's edges (net13131: 343 um for a 57 by 55 um box). Nets whose global route is more than
-  twice their half-perimeter and 50 um longer now get guides along their boxes on M6 and M7
-  before detailed routing (253 nets; `flow/pre_detail_route.tcl`, `flow/direct_guides.tcl`).
-  Full-19 has no slew miss (worst 294.2 ps), 19,812 um less wire, and setup at SS rose from
-  +27.5 to +33.2 ps (runs eco-05, full-19).
-- The repair on wire load models that the ECO stage had run since 3868986 is gone; the stage now
-  routes again only detoured nets that miss the slew limit (none in full-19).
-- The tree-stage skew is measured (25.0, 24.9 and 0.7 ps at SS, on full-18's tree database,
-  which full-19 repeated).
+The ECO (`make release`, `eco/ctrl_hold.tcl`) adds five cells beside their fan-in and fan-out and
+changes the next value of `in_ready_q`, and the stage's hold repair adds one buffer on the
+change's own net from `occupied_q[14]`. The flow's ECO stage legalizes them with every other cell
+locked, repairs only the nets that the change touched, routes them to zero violations and refills.
+Sign-off's `frozen` check holds ports, pins, pin order, outline, placement and the clock tree to
+the Release 1.0.1 database: in the trial, 6 cells added, none removed, resized or moved, and 20
+nets rerouted. `equiv` proves the ECO netlist against the new RTL's synthesis and `rtl` against
+the RTL (runs eco-06).
 
-Closed before, since Release 1.0 (commit d2afd80, run full-15): the one-segment loop at 256/257
-of four with periodic syncs on (`FIGURE retire_branches_per_cycle_one_segment 3.984`, runs
-bench-02, design review rows S8 and S9); `dbg_out_data` changes only where `dbg_out_valid` rises;
-the core grid's M6 strap pairs sit half a pitch off the buffer macros' top edge (runs full-16).
+### Open
 
-Open:
-
+- A held `CTRL` write blocks the debug link, so a host that restarts a stopped trace bus only
+  after its `CTRL` write completes waits for ever (design review H3). The interface states the
+  rule for the host; no design change was made.
 - The closure aim of +38 ps of setup at SS and of routed skew within 10 ps of the tree stage's:
   +33.2 ps, and routed skew of 32.4, 35.7 and 1.2 ps (`clk_core`, `clk_trc`, `clk_dbg`, SS)
-  against 25.0, 24.9 and 0.7 ps at the tree stage, so `clk_trc` is 0.8 ps over
-  (`signoff/pending`). The specification's targets are met.
-- Design review row S10, found by reasoning: with the trace bus stopped and the segment queue
-  full, a second enable and disable from the host would lose an END. It has not been run in the
-  bench.
-- Mutants 12, 14, 16 and 29 survive (26 of 30 and 20 of 20 caught, above the bars); runs
-  bench-02 gives what is known of each.
-- Hold at FF is +5.2 ps, on a scan path inside `u_dictionary.valid_bits` (full-18: +12.9 ps).
+  against 25.0, 24.9 and 0.7 ps at the tree stage (`signoff/pending`, run full-19). The
+  specification's targets are met.
+- Resets during a held write, the hold's exact start at 15 entries and a periodic marker against
+  a disable (design review H4, H6) are not run in the bench. No mutant of the sign-off draw lies in
+  the new hold term. Mutants 12, 14, 16 and 29 survive as before (26 of 30, 20 of 20).
+- A close in the anchor's own group with `SYNC_PERIOD` 1 makes a periodic marker due when both
+  queue writes are used, and the RTL places it after the next close, which the bench's
+  periodic-sync checker flags. Bench run `toggle_full` avoids the case, and the specification
+  does not yet state it.
+- A new implementation of the changed RTL from synthesis is not part of this release. `make
+  finish` builds one, but it has not been run; the next full implementation takes it up.
+- Hold at FF is +5.2 ps, on a scan path inside `u_dictionary.valid_bits`, as in Release 1.0.1.
 
-Figures of full-19 (commit c56364c, sign-off at 73effb6):
+Figures of full-19 (commit c56364c, sign-off at 73effb6, repeated by full-21 at 983956d):
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
@@ -103,14 +109,14 @@ is `runs/congestion.png`.
 
 ## Releases
 
-Commit 73effb6 passes the release bars: on the build of run full-19 (a clean checkout of
-c56364c, whose flow files 73effb6 keeps unchanged), `make signoff NUM_CORES=7
-SIGNOFF_ARGS=--record` gave SIGNOFF PASS, and `signoff run signoff/trenc.toml --release` then
-ended `SIGNOFF PASS trenc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels`,
-with `record` passing against the `runs/signoff.csv` that the first wrote (runs full-19).
+| release | commit | state | how to build it |
+|---|---|---|---|
+| 1.1 | this branch | the S10 change as an ECO on 1.0.1's database; trial signed off (runs eco-06), release run not yet recorded | `make signoff NUM_CORES=7` on a clean checkout beside the lock folder: `make release` rebuilds 1.0.1 from commit 983956d under `build/base/`, checks it against `eco/release-1.0.1.md5`, applies `eco/ctrl_hold.tcl`, and the hand-off views, sign-off and own checks follow |
+| 1.0.1 | 983956d (the design of 73effb6 with its records) | **signed off**, release bars passed (runs release-02; also full-19 and full-20) | check out 983956d and run `make signoff NUM_CORES=7` |
+| 1.0 | d2afd80 | **not signed off**: its release run (full-15) failed on the one-segment goal, then open (runs release-01) | check out d2afd80 |
 
-Release 1.0 is commit d2afd80, and it is **not signed off**: its release run (run full-15) failed
-on the one-segment goal, then open (runs release-01).
+The flow repeats its results exactly only at the thread count that it ran with, so Release
+1.0.1 is always rebuilt at seven threads.
 
 The hand-off views are built from the final database by these commands, into `build/handoff/`:
 
@@ -148,6 +154,7 @@ Limits that the design states:
 | `tb/` | self-checking testbench `trenc_tb` with a packet decoder; `tb/models/` holds the project's model of `fakeregfile_128x64` and of the kit cells it instantiates; `tb/scan/` the scan shift bench; `tb/xsim/` the four-state reset bench |
 | `model/` | reference encoder and decoder (Python), Murphi models of the packets and of the dictionary pipeline |
 | `constraints/` | `trenc_func.sdc` and `trenc_shift.sdc` (ps, fF), the signed-off modes; `trenc_flow.sdc`, the functional constraints with `scan_en` and `test_mode` freed, for the flow |
+| `eco/` | Release 1.1's ECO: the change script, the start database's fill removal, the checksums of Release 1.0.1's final DEF and netlist, the path report through the new cells and a Liberty comparison |
 | `flow/` | Tcl flow library on OpenROAD-flow-scripts: outline, scan flop swap, macros, pins, power grid, taps, scan stitching, clock tree hooks, routing settings, ECO, reports, floorplan check, hand-off views |
 | `signoff/` | `trenc.toml`, the locked `trenc.limits.toml`, and `pending` |
 | `doc/` | specification, interface, design review, integration notes |
@@ -165,10 +172,12 @@ platform, Yosys with `read_slang`, OpenROAD, KLayout (the flow's GDS merge), Ver
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs (`.ci/run` calls it): `signoff run signoff/trenc.toml --only lock,design,bench,mutants,coverage`, the model's self-test, the flow through global placement with the scan chains stitched, `signoff run --early` on the placed database, and the floorplan and chain check; ends with a line `N passed, N failed` |
-| `make bench` | all twelve bench runs in Verilator (`make bench TEST=workload` for one) |
+| `make bench` | all twelve bench runs in Verilator (`make bench TEST=workload` for one; `TEST=toggle_full` runs the S10 case alone) |
 | `make place` | synthesis through global placement, with reports of slack per clock and mode and of column and channel utilization |
 | `make cts`, `make route`, `make finish` | the flow to the clock tree, to detailed routing, and to the final database and GDS (each runs the stages before it) |
-| `make signoff` | `make finish`, `make handoff`, `signoff run signoff/trenc.toml` and the project's own checks on the final database; the summary is in `build/signoff-summary.txt` |
+| `make signoff` | `make release` (Release 1.0.1 rebuilt from its commit, then the ECO), `make handoff`, `make eco-paths`, `signoff run signoff/trenc.toml` and the project's own checks on the final database; the summary is in `build/signoff-summary.txt` |
+| `make release`, `make release-base`, `make release-eco` | Release 1.1 from Release 1.0.1's database: both steps, the rebuild and checksum check of 1.0.1, or the ECO alone |
+| `make eco-paths` | worst setup and hold paths through the ECO cells in both modes at SS and FF, from the hand-off SPEF |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and both mode SDCs in `build/handoff/` (also `make gds`, `lef`, `liberty`, `netlist`, `spef`, `sdc`) |
 | `make readback` | reads the hand-off views back in fresh sessions, one corner each (`HANDOFF_DIR=...` for other views); ends `readback: PASS` or lists its misses |
 | `make clock-report` | insertion delay, skew and inter-clock skew at exchanging flops, SS and FF, with the hand-off skew report |
