@@ -5,7 +5,7 @@ Setup is at SS (0.63 V, 100 C) with 5% OCV derates (10% on the register-file mac
 setup uncertainty; hold is the worst of the sign-off corners. The place runs are timed with ideal
 clocks after global placement. Overflow is the global router's, DRC the detailed router's count.
 Utilization is the standard-cell and macro area over the core. ``signoff.csv`` holds the main
-figures of full-19 and is written by ``signoff run signoff/trenc.toml --record``.
+figures of release-03 and is written by ``signoff run signoff/trenc.toml --record``.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +254,16 @@ figures of full-19 and is written by ``signoff run signoff/trenc.toml --record``
      - 0
      - 51,487
      - 60.9%
+   * - release-03
+     - 66cd03e (Release 1.1: Release 1.0.1 rebuilt, then the S10 ECO), fresh clone beside the lock folder
+     - ECO, GDS and sign-off: SIGNOFF PASS (30 passed), release bars passed (31), readback passed
+     - +33.2
+     - 0
+     - func +5.2 (FF); shift +5.2 (FF)
+     - not run
+     - 0
+     - 51,487
+     - 60.9%
 
 Runs full-08 to full-12 are in the record full-08, full-13 and full-14 in the record full-13, the
 release run full-15 in release-01, its read-back in handoff-03 and the ECO stage shown on a change
@@ -264,4 +274,5 @@ database that found the cause of its slew misses is eco-05, and full-19 and full
 the record full-19.
 
 Run full-21 is the release run of Release 1.0.1, in the record release-02, and the ECO trials of
-Release 1.1 on full-20's database are in eco-06.
+Release 1.1 on full-20's database are in eco-06. Release 1.1's release run is release-03, and
+``signoff.csv`` holds its figures since then.

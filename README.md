@@ -10,22 +10,32 @@ divided clocks, an asynchronous timestamp clock (`clk_ts`), and a scan shift mod
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed block of run full-19 (Release 1.0.1): the dictionary row of four
+The picture is the routed block of Release 1.1 (run release-03): the dictionary row of four
 face-to-face macro pairs across the middle, the buffer pairs at the south edge, the retire pin
 group centred on the north edge and the trace and debug pins south.
 
 ## Status
 
-Release 1.0.1 is commit 983956d, and it is **signed off**: its release run full-21, `make
-signoff NUM_CORES=7` on a fresh clone beside the lock folder, gave `SIGNOFF PASS trenc: 30
-passed; not applicable: frozen, antenna, rebuilt, levels` with all four own checks passing, and
-`signoff run signoff/trenc.toml --release` on that build passed too (runs release-02). The
-figures table below is full-19's, which full-21 repeated exactly.
+The figures in this README belong to **Release 1.1, commit 66cd03e** (run release-03), unless a
+row names another run; later commits change only records and documents. Release 1.1 is **signed
+off**: `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` on a fresh clone beside the lock folder,
+with an empty `build/`, rebuilt Release 1.0.1's database from commit 983956d (equal to the released
+one by the checksums of its final DEF and netlist), applied the ECO, wrote the hand-off views and
+gave:
 
-Release 1.1 adds the change of design review S10 to that layout as an ECO. Its trial on run
-full-20's database, which equals Release 1.0.1's by checksum, gave SIGNOFF PASS (30 passed,
-`lock` not applicable there) with `frozen` judged (runs eco-06). Its release run on a clean
-checkout has not been recorded yet, so Release 1.1 is not declared.
+    signoff: commit 66cd03e
+    signoff run: SIGNOFF PASS trenc: 30 passed; not applicable: antenna, rebuilt, levels, record
+    own check scan-flush: PASS
+    own check reset-x: PASS
+    own check clock-report: PASS
+    own check final-report: PASS
+
+`signoff run signoff/trenc.toml --release` on that build then ended `SIGNOFF PASS trenc: 31
+passed; not applicable: antenna, rebuilt, levels`, with `lock`, `frozen` and `record` judged
+and `make readback` on its views ended `readback: PASS` (runs release-03).
+
+Release 1.0.1 (commit 983956d) is signed off too: its release run full-21 gave `SIGNOFF PASS
+trenc: 30 passed` and passed the release bars (runs release-02).
 
 ### What Release 1.1 changes
 
@@ -47,9 +57,11 @@ changes the next value of `in_ready_q`, and the stage's hold repair adds one buf
 change's own net from `occupied_q[14]`. The flow's ECO stage legalizes them with every other cell
 locked, repairs only the nets that the change touched, routes them to zero violations and refills.
 Sign-off's `frozen` check holds ports, pins, pin order, outline, placement and the clock tree to
-the Release 1.0.1 database: in the trial, 6 cells added, none removed, resized or moved, and 20
-nets rerouted. `equiv` proves the ECO netlist against the new RTL's synthesis and `rtl` against
-the RTL (runs eco-06).
+the rebuilt Release 1.0.1 database: 6 cells added, none removed, resized or moved, and 20 nets
+rerouted, with no router violation. `equiv` proves the ECO netlist against the new RTL's synthesis
+and `rtl` against the RTL. Setup and hold in both modes and all three corners are those of Release
+1.0.1 to 0.01 ps, and the paths through the new cells keep at least 557.8 ps of setup at SS and
+44.9 ps of hold at FF (runs release-03, eco-06).
 
 ### Open
 
@@ -71,32 +83,32 @@ the RTL (runs eco-06).
   finish` builds one, but it has not been run; the next full implementation takes it up.
 - Hold at FF is +5.2 ps, on a scan path inside `u_dictionary.valid_bits`, as in Release 1.0.1.
 
-Figures of full-19 (commit c56364c, sign-off at 73effb6, repeated by full-21 at 983956d):
+Figures of Release 1.1 (run release-03). The row that names full-19 was not measured again:
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| `clk_core` 1111 ps, setup at SS, 5% OCV, 3% uncertainty | +33.2 ps | full-19 | met |
-| hold at SS, TT and FF, 8 ps uncertainty, mode `func` | +35.6, +16.8, +5.2 ps | full-19 | met |
-| scan shift 5000 ps, mode `shift` | setup +1,636.5 ps; hold +35.6 ps SS, +5.2 ps FF | full-19 | met |
-| insertion delay at most 350 ps (`clk_core`), 420 ps (divided) | 329.7, 359.1 (`clk_trc`), 311.0 (`clk_dbg`) ps at SS | full-19, `make clock-report` | met |
-| skew within each domain at most 80 ps | 32.4 (`clk_core`), 35.7 (`clk_trc`), 1.2 (`clk_dbg`) ps at SS | full-19, `make clock-report` | met |
-| skew between `clk_core` and each divided clock at exchanging flops, at most 80 ps | 33.7 (`clk_trc`), 13.7 (`clk_dbg`) ps at SS; 17.1 and 18.3 at FF | full-19, `make clock-report` | met |
-| clock pin slew (sign-off) at most 60 ps | 41.8 ps | full-19 | met |
+| `clk_core` 1111 ps, setup at SS, 5% OCV, 3% uncertainty | +33.2 ps | release-03 | met |
+| hold at SS, TT and FF, 8 ps uncertainty, mode `func` | +35.6, +16.8, +5.2 ps | release-03 | met |
+| scan shift 5000 ps, mode `shift` | setup +1,636.5 ps; hold +35.6 ps SS, +5.2 ps FF | release-03 | met |
+| insertion delay at most 350 ps (`clk_core`), 420 ps (divided) | 329.7, 359.1 (`clk_trc`), 311.2 (`clk_dbg`) ps at SS | release-03, `make clock-report` | met |
+| skew within each domain at most 80 ps | 32.4 (`clk_core`), 35.7 (`clk_trc`), 1.2 (`clk_dbg`) ps at SS | release-03, `make clock-report` | met |
+| skew between `clk_core` and each divided clock at exchanging flops, at most 80 ps | 33.7 (`clk_trc`), 14.9 (`clk_dbg`) ps at SS; 17.1 and 19.9 at FF (the new path from `occupied_q[14]` to `in_ready_q` is one of the pairs) | release-03, `make clock-report` | met |
+| clock pin slew (sign-off) at most 60 ps | 41.8 ps | release-03 | met |
 | slew at most 320 ps | 294.2 ps worst (`_78019_/A1`, SS) | full-19 | met |
-| about 48,000 cells | 51,481 placed cells besides macros, taps and fillers; 44,746 synthesized | full-19 | reported |
-| SLVT at most 25% of cells | 0.76% | full-19, `make final-report` | met |
-| utilization 54%, about 1.5:1 | 54% target for the outline; 60.9% of the core with macros and taps after routing; die 163.066 x 109.484 um | full-19 | reported |
-| static IR drop at most 3% per rail | 0.92% (6.46 mV) | full-19 | met |
-| routing on M7 and below, DRC, LVS, antennas | 0 router violations; the kit's deck, run on 38 of the die's 187 windows, found nothing outside the 15 rules that stock blocks break too (those markers are not judged); LVS traced metal to pins (the kit has no LVS deck); the kit has no antenna rules | full-19 | met as far as checked |
-| four branches a cycle sustained | `FIGURE retire_branches_per_cycle 4.000` at the reset configuration (SYNC_PERIOD 256) | full-19, bench run workload | met |
-| one segment a cycle with periodic syncs, 256/257 of four | `FIGURE retire_branches_per_cycle_one_segment 3.984` | full-19, bench run workload | met |
-| one beat a trace cycle when saturated | `FIGURE trace_beats_per_cycle 1.000` | full-19, bench run workload | met |
-| testbench on RTL, coverage 90% | 16 of 16 items pass; lines and branches 100% | full-19, `signoff` bench, coverage | met |
-| mutants: 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20; survivors 12, 14, 16 and 29 (runs bench-02) | full-19, `signoff` mutants | met |
-| bench on both netlists from random starts | 24 of 24 pass | full-19, `signoff` gatesim | met |
-| scan shift through every chain | 16 chains of 452 to 453 flops, all pass | full-19, `make scan-flush` | met |
-| no control output unknown after reset (four-state) | pass on the final netlist | full-19, `make reset-x` | met |
-| power on the workload | 105.2 mW at TT | full-19 | reported |
+| about 48,000 cells | 51,487 placed cells besides macros, taps and fillers; 44,708 synthesized | release-03 | reported |
+| SLVT at most 25% of cells | 0.76% | release-03, `make final-report` | met |
+| utilization 54%, about 1.5:1 | 54% target for the outline; 60.9% of the core with macros and taps after routing; die 163.066 x 109.484 um | release-03 | reported |
+| static IR drop at most 3% per rail | 0.92% (6.46 mV) | release-03 | met |
+| routing on M7 and below, DRC, LVS, antennas | 0 router violations; the kit's deck, run on 38 of the die's 187 windows, found nothing outside the 15 rules that stock blocks break too (those markers are not judged); LVS traced metal to pins (the kit has no LVS deck); the kit has no antenna rules | release-03 | met as far as checked |
+| four branches a cycle sustained | `FIGURE retire_branches_per_cycle 4.000` at the reset configuration (SYNC_PERIOD 256) | release-03, bench run workload | met |
+| one segment a cycle with periodic syncs, 256/257 of four | `FIGURE retire_branches_per_cycle_one_segment 3.984` | release-03, bench run workload | met |
+| one beat a trace cycle when saturated | `FIGURE trace_beats_per_cycle 1.000` | release-03, bench run workload | met |
+| testbench on RTL, coverage 90% | 16 of 16 items pass, with bench run toggle_full in the stall run; lines (806) and branches (245) 100% | release-03, `signoff` bench, coverage | met |
+| mutants: 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20; survivors 12, 14, 16 and 29 (runs bench-02) | release-03, `signoff` mutants | met |
+| bench on both netlists from random starts | 24 of 24 pass | release-03, `signoff` gatesim | met |
+| scan shift through every chain | 16 chains of 452 to 453 flops, all pass | release-03, `make scan-flush` | met |
+| no control output unknown after reset (four-state) | pass on the final netlist | release-03, `make reset-x` | met |
+| power on the workload | 105.2 mW at TT | release-03 | reported |
 
 What this does not cover:
 
@@ -104,14 +116,14 @@ What this does not cover:
   their power and the IR drop are estimates.
 - The deck ran on 38 of 187 windows of the die, as sign-off draws them.
 
-The runs are recorded in `runs/runs.rst`, and the congestion map of the routed block of full-19
+The runs are recorded in `runs/runs.rst`, and the congestion map of the routed block of release-03
 is `runs/congestion.png`.
 
 ## Releases
 
 | release | commit | state | how to build it |
 |---|---|---|---|
-| 1.1 | this branch | the S10 change as an ECO on 1.0.1's database; trial signed off (runs eco-06), release run not yet recorded | `make signoff NUM_CORES=7` on a clean checkout beside the lock folder: `make release` rebuilds 1.0.1 from commit 983956d under `build/base/`, checks it against `eco/release-1.0.1.md5`, applies `eco/ctrl_hold.tcl`, and the hand-off views, sign-off and own checks follow |
+| 1.1 | 66cd03e (with the records after it) | **signed off**, release bars passed (runs release-03) | `make signoff NUM_CORES=7` on a clean checkout beside the lock folder: `make release` rebuilds 1.0.1 from commit 983956d under `build/base/`, checks it against `eco/release-1.0.1.md5`, applies `eco/ctrl_hold.tcl`, and the hand-off views, sign-off and own checks follow |
 | 1.0.1 | 983956d (the design of 73effb6 with its records) | **signed off**, release bars passed (runs release-02; also full-19 and full-20) | check out 983956d and run `make signoff NUM_CORES=7` |
 | 1.0 | d2afd80 | **not signed off**: its release run (full-15) failed on the one-segment goal, then open (runs release-01) | check out d2afd80 |
 
@@ -132,7 +144,7 @@ The hand-off views are built from the final database by these commands, into `bu
 | GDS to SDC in one go | `make handoff` |
 | the views read back as a parent would | `make readback` |
 
-`make readback` ran in full on the views of full-19 and passed (runs full-19). doc/integration.rst gives
+`make readback` ran in full on the views of release-03 and passed (runs release-03). doc/integration.rst gives
 what a parent needs: pins by edge, insertion delay as source latency, the divided clocks and
 `div_phase`, resets, port budgets, how to constrain the timing model, scan and power.
 
