@@ -19,7 +19,9 @@ group centred on the north edge and the trace and debug pins south.
 The figures in this README belong to **Release 1.1, commit 66cd03e** (run release-03), unless a
 row names another run; later commits change only records and documents. Release 1.1 is **signed
 off**: `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` on a fresh clone beside the lock folder,
-with an empty `build/`, rebuilt Release 1.0.1's database from commit 983956d (equal to the released
+with an empty `build/` (the clone was made at c844e26, and 66cd03e, which changes only the ECO
+stage's repair rule, was pulled into it before the ECO stage ran; runs release-03), rebuilt
+Release 1.0.1's database from commit 983956d (equal to the released
 one by the checksums of its final DEF and netlist), applied the ECO, wrote the hand-off views and
 gave:
 
@@ -32,7 +34,9 @@ gave:
 
 `signoff run signoff/trenc.toml --release` on that build then ended `SIGNOFF PASS trenc: 31
 passed; not applicable: antenna, rebuilt, levels`, with `lock`, `frozen` and `record` judged
-and `make readback` on its views ended `readback: PASS` (runs release-03).
+and `make readback` on its views ended `readback: PASS` (runs release-03). The S10 case runs in
+the `stall` run, so it passed on the ECO's netlist and the new synthesis in sign-off's gate-level
+simulations too (24 of 24).
 
 Release 1.0.1 (commit 983956d) is signed off too: its release run full-21 gave `SIGNOFF PASS
 trenc: 30 passed` and passed the release bars (runs release-02).
@@ -47,9 +51,9 @@ the `stall` run) stopped at the queue's new assertion at the sixth disable, and 
 assertions 16 of 22 ENDs never arrived (runs bench-03). The debug link now takes the data word of
 a `CTRL` write only if the queue held at most 14 entries four cycles before, so every disable
 finds slots for its DRAIN_LIT and END, and the queue's bound of 16 holds for any sequence of
-writes and resets (Towanda-TRENC Specification, section Stall threshold). The rule was reviewed by working
-cases through the documents and the change alone. Its findings H1 to H8 and their dispositions
-are in the design review. The packet stream and the queue's write protocol are unchanged, so the
+writes and resets (Towanda-TRENC Specification, section Stall threshold). The rule was
+reviewed by working cases through the documents and the change alone. Its findings H1 to H8
+and their dispositions are in the design review. The packet stream and the queue's write protocol are unchanged, so the
 Python model and the Murphi models are unchanged too.
 
 The ECO (`make release`, `eco/ctrl_hold.tcl`) adds five cells beside their fan-in and fan-out and
