@@ -7,7 +7,7 @@ SIM_RTL ?= rtl/trenc_sync.sv rtl/trenc_clock_gate.sv rtl/trenc_clock_mux.sv rtl/
 	rtl/trenc_clock_reset.sv rtl/trenc_path_builder.sv rtl/trenc_segment_queue.sv rtl/trenc_dictionary.sv \
 	rtl/trenc_path_buffer.sv rtl/trenc_packetizer.sv rtl/trenc_timestamp.sv rtl/trenc_debug_link.sv rtl/trenc.sv
 SIM_TB ?= tb/trenc_tb.sv
-SIM_INCLUDES ?= tb/trenc_decoder.sv
+SIM_INCLUDES ?= tb/trenc_decoder.sv tb/trenc_tb_cases.svh
 SIM_FILES ?= $(SIM_MODELS) $(SIM_RTL) $(SIM_TB)
 SIM_PERIOD_NS ?= 1.111
 SIM_TESTS ?= workload stall sync config reset_core reset_trc reset_dbg reset_min error counts poweron random

@@ -860,7 +860,7 @@ module trenc_tb;
     if (write) begin
       dbg_in_data = data;
       host_edge();
-      if (!host_in_taken && address != REG_CTRL) begin
+      if (!host_in_taken) begin
         bench_fail("dbg_in_ready fell between the command word and the data word");
       end
       while (!host_in_taken) begin
@@ -884,8 +884,8 @@ module trenc_tb;
       if (host_in_ready_seen && !host_out_taken) begin
         bench_fail("dbg_in_ready is 1 while a response is waiting");
       end
-      if (!offered && debug_edges - last_word_edge >= 5) begin
-        bench_fail("debug response later than the fourth edge after the last word");
+      if (!offered && debug_edges - last_word_edge >= 1) begin
+        bench_fail("debug response not offered at the first edge after the last word");
         offered = 1;
       end
       if (debug_edges - last_word_edge > 400) begin
@@ -920,17 +920,47 @@ module trenc_tb;
     end
   endtask
 
-  // Trace enable and disable through CTRL
+  // Trace enable and disable through CTRL. An enable written while the
+  // segment queue holds more than 14 entries waits for room, and that can
+  // happen only after a disable, so after one the lanes stay uncertain until
+  // STATUS bit 1 shows the enable in effect.
+  localparam int ENABLE_READS = 64;
+  bit drain_pending = 0;
+
+  task automatic confirm_enable();
+    logic [31:0] status;
+    for (int read = 0; read < ENABLE_READS; read++) begin
+      debug_read(REG_STATUS, status);
+      if (status[1]) begin
+        enable_state = 1;
+        drain_pending = 0;
+        return;
+      end
+    end
+    progress($sformatf("STATUS bit 1 still 0 after %0d reads, the enable waits", ENABLE_READS));
+  endtask
+
   task automatic enable_trace();
     enable_state = 2;
     expect_write(REG_CTRL, 32'd1, 32'd1);
     cycles(3);
-    enable_state = 1;
+    if (drain_pending) confirm_enable();
+    else enable_state = 1;
   endtask
 
+  // Expect an END only from a disable that finds the enable in effect
+  function automatic void note_trace_off();
+    if (recording && enable_state == 1) stream_check.note_disable(core_cycle);
+    if (recording && enable_state == 2) begin
+      if (drain_pending) bench_fail("disable sent before STATUS showed the enable in effect, so its END is unknown");
+      else stream_check.note_disable(core_cycle);
+    end
+    if (enable_state != 0) drain_pending = 1;
+  endfunction
+
   task automatic disable_trace();
+    note_trace_off();
     enable_state = 2;
-    if (recording) stream_check.note_disable(core_cycle);
     expect_write(REG_CTRL, 32'd0, 32'd0);
     cycles(3);
     enable_state = 0;
@@ -946,8 +976,10 @@ module trenc_tb;
   task automatic pulse_resets(bit core, bit trace, bit debug, real core_ns, real trace_ns, real debug_ns);
     loss_t core_loss;
     loss_t trace_loss;
-    if (debug && recording && enable_state != 0) stream_check.note_disable(core_cycle);
+    bit drained;
+    drained = debug && enable_state != 0;
     if (debug) begin
+      note_trace_off();
       enable_state = 2;
       stream_check.note_period(core_cycle, 256);
     end
@@ -984,6 +1016,7 @@ module trenc_tb;
       $display("reset pulse: core %0d trace %0d debug %0d at cycles %0d to %0d, beat marks %0d %0d", core, trace, debug,
                core_loss.cycle, core_loss.end_cycle, core_loss.beat_mark, trace_loss.beat_mark);
     end
+    if (core && !drained) drain_pending = 0;
     if (core && recording) stream_check.losses.push_back(core_loss);
     if (trace && recording) stream_check.losses.push_back(trace_loss);
     if (debug) begin
@@ -1036,6 +1069,7 @@ module trenc_tb;
     rst_trc_n = 1'b1;
     rst_dbg_n = 1'b1;
     cycles(20);
+    drain_pending = 0;
     start_recording();
   endtask
 
@@ -1405,10 +1439,10 @@ module trenc_tb;
     cycles(1500);
     finish_run();
 
-    // Start the full-queue toggle case from power-on with a new decoder
-    progress("enable and disable against a full segment queue, from a fresh power-on");
+    // End with the debugger's sequence against the stopped bus, from power-on with a new decoder
+    progress("debugger sequence with the trace bus stopped, from a fresh power-on");
     fresh_bench();
-    run_toggle_full();
+    run_host_reconfig();
   endtask
 
   // Run 3: periodic syncs and fresh decoders
@@ -1662,12 +1696,12 @@ module trenc_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 70;
     cycles(200);
+    note_trace_off();
     enable_state = 2;
-    stream_check.note_disable(core_cycle);
     expect_write(REG_CTRL, 32'd0, 32'd0);
     expect_write(REG_CTRL, 32'd1, 32'd1);
     cycles(3);
-    enable_state = 1;
+    confirm_enable();
     cycles(300);
 
     progress("SYNC_PERIOD written while trace runs");
@@ -2844,6 +2878,359 @@ module trenc_tb;
     toggle_check(link_disables);
   endtask
 
+  // Debugger sequence with the trace bus stopped. The bench cannot see the
+  // segment queue, so it counts entries. The queue keeps entries only once
+  // the recent-path buffer grants no issue, and a calibration pass finds how
+  // many entries that takes: with one entry every RECONFIG_SPACING cycles,
+  // rt_stall_req first rises when the queue holds exactly 5.
+  localparam int RECONFIG_BULK = 250;
+  localparam int RECONFIG_SPACING = 10;
+  localparam int RECONFIG_PAIRS = 14;
+  localparam int RECONFIG_ROOM = 14;
+  localparam int RECONFIG_RECOVERY_EDGES = 4000;
+  int reconfig_capacity = -1;
+  int reconfig_entries = 0;
+  int reconfig_closes = 0;
+  bit reconfig_stopped = 0;
+
+  // Anchor lane alone, so that the anchor marker is the only entry
+  function automatic group_t reconfig_anchor_group();
+    group_t group;
+    group = idle_group();
+    set_lane(group, 0, 2'd0, 1'b1, repeat_start);
+    return group;
+  endfunction
+
+  // Close of three branches with one branch left open
+  function automatic group_t reconfig_open_group();
+    group_t group;
+    group = idle_group();
+    set_lane(group, 0, 2'd0, 1'b1, repeat_start + 48'h40);
+    set_lane(group, 1, 2'd0, 1'b0, repeat_start + 48'h44);
+    set_lane(group, 2, 2'd2, 1'b1, repeat_start);
+    set_lane(group, 3, 2'd0, 1'b1, repeat_start + 48'h40);
+    return group;
+  endfunction
+
+  // Power up at a fixed divider phase, enable, stop the bus and send the bulk
+  task automatic reconfig_start();
+    fresh_bench();
+    while (core_cycle % 4 != 0) cycles(1);
+    power_up();
+    set_sync_period(0);
+    enable_trace();
+    core_mode = CORE_QUEUE;
+    ready_mode = READY_NEVER;
+    cycles(10);
+    group_queue.push_back(reconfig_anchor_group());
+    repeat (RECONFIG_BULK) group_queue.push_back(repeat_group());
+    wait_queue_empty();
+    cycles(20);
+    reconfig_entries = 1 + RECONFIG_BULK;
+    reconfig_closes = RECONFIG_BULK;
+  endtask
+
+  // One group of one close, then time for its entry to settle
+  task automatic reconfig_spaced(bit leave_open);
+    group_queue.push_back(leave_open ? reconfig_open_group() : repeat_group());
+    cycles(RECONFIG_SPACING);
+    reconfig_entries++;
+    reconfig_closes++;
+  endtask
+
+  // Compare rt_stall_req over 20 cycles with the stall rule at a fixed occupancy
+  task automatic reconfig_stall_check(int occupancy);
+    longint stalls_before;
+    int expected;
+    cycles(15);
+    stalls_before = stall_cycles;
+    cycles(20);
+    expected = occupancy <= 4 ? 0 : occupancy >= 9 ? 20 : 4 * (occupancy - 4);
+    if (stall_cycles - stalls_before != expected) begin
+      bench_fail($sformatf("rt_stall_req high in %0d of 20 cycles, the stall rule gives %0d for %0d entries",
+                           stall_cycles - stalls_before, expected, occupancy));
+    end
+  endtask
+
+  // Release the bus and close the pass
+  task automatic reconfig_release();
+    ready_mode = READY_ALWAYS;
+    core_mode = CORE_IDLE;
+    finish_run();
+  endtask
+
+  // Offer a word until taken with the bus released, so that the link is idle again
+  task automatic reconfig_recover(input bit response_only);
+    int waited;
+    ready_mode = READY_ALWAYS;
+    waited = 0;
+    if (!response_only) begin
+      do begin
+        host_edge();
+        waited++;
+      end while (!host_in_taken && waited < RECONFIG_RECOVERY_EDGES);
+      dbg_in_valid = 1'b0;
+    end
+    do begin
+      host_edge();
+      waited++;
+    end while (!host_out_taken && waited < RECONFIG_RECOVERY_EDGES);
+    if (host_out_taken) progress($sformatf("link answered %0d clk_dbg edges later with the trace bus running", waited));
+    else bench_fail($sformatf("link still silent %0d clk_dbg edges later with the trace bus running", waited));
+    progress("stopping the run after the time-out");
+    dbg_in_valid = 1'b0;
+    reconfig_stopped = 1;
+  endtask
+
+  // Run commands at the link's stated timing. The command word is taken at the
+  // first edge, the data word at the next, and the response one edge after
+  // the last word. Back to back, the next command word is offered through the
+  // response edge and taken at the edge after it.
+  task automatic reconfig_link(input link_command_t commands[$], input bit back_to_back);
+    link_command_t command;
+    string name;
+    dbg_out_ready = 1'b1;
+    host_edge();
+    for (int index = 0; index < commands.size(); index++) begin
+      command = commands[index];
+      if (command.write) name = $sformatf("write of register %h (data %h)", command.address, command.data);
+      else name = $sformatf("read of register %h", command.address);
+      if (index == 0 || !back_to_back) begin
+        dbg_in_valid = 1'b1;
+        dbg_in_data = {command.write, 23'd0, command.address};
+      end
+      host_edge();
+      if (!host_in_taken) begin
+        bench_fail($sformatf("time-out: command word of the %s not taken within one clk_dbg cycle", name));
+        reconfig_recover(0);
+        return;
+      end
+      if (command.write) begin
+        dbg_in_data = command.data;
+        host_edge();
+        if (!host_in_taken) begin
+          bench_fail($sformatf("time-out: data word of the %s not taken within one clk_dbg cycle of its command word",
+                               name));
+          reconfig_recover(0);
+          return;
+        end
+      end
+
+      // Keep the link busy through the response edge when back to back
+      if (back_to_back && index + 1 < commands.size()) begin
+        dbg_in_data = {commands[index + 1].write, 23'd0, commands[index + 1].address};
+      end
+      else begin
+        dbg_in_valid = 1'b0;
+        dbg_in_data = 32'($urandom);
+      end
+      host_edge();
+      if (host_in_taken) bench_fail($sformatf("command word taken at the response edge of the %s", name));
+      if (!host_out_taken) begin
+        bench_fail($sformatf("time-out: no response one clk_dbg cycle after the last word of the %s", name));
+        reconfig_recover(1);
+        return;
+      end
+      if ((host_out_word & command.mask) != (command.expected & command.mask)) begin
+        bench_fail($sformatf("%s answers %h, expected %h under mask %h", name, host_out_word, command.expected,
+                             command.mask));
+      end
+    end
+    dbg_in_valid = 1'b0;
+  endtask
+
+  // Find the queue's capacity: entries written when rt_stall_req first rises, less 5
+  task automatic reconfig_calibrate();
+    longint stalls_before;
+    reconfig_start();
+    stalls_before = stall_cycles;
+    while (stall_cycles == stalls_before && reconfig_entries < 1000) reconfig_spaced(0);
+    if (stall_cycles == stalls_before) begin
+      bench_fail($sformatf("rt_stall_req never rose with the trace bus stopped after %0d entries", reconfig_entries));
+      reconfig_stopped = 1;
+      return;
+    end
+    reconfig_capacity = reconfig_entries - 5;
+    progress($sformatf("calibration: rt_stall_req first rose after %0d entries, so %0d entries are taken below the queue",
+                       reconfig_entries, reconfig_capacity));
+    reconfig_stall_check(5);
+    reconfig_release();
+  endtask
+
+  // Reference for the pass: the fill, the DRAIN_LIT of the open branch, one END
+  // for the sequence's disable and one for each pair that found the enable in
+  // effect, in a row, then the enable sync after the release and the last END
+  task automatic reconfig_check(int markers, int drain, int pair_ends);
+    trace_event item;
+    int enable_sync;
+    int region;
+    int segments;
+    int periodic;
+    int drains;
+    int drain_length;
+    int ends;
+    enable_sync = -1;
+    foreach (decoder.events[index]) begin
+      if (enable_sync < 0 && decoder.events[index].kind == EV_SYNC && decoder.events[index].reason == 2'd0
+          && !decoder.events[index].restart) begin
+        enable_sync = index;
+      end
+    end
+    if (enable_sync < 0) begin
+      bench_fail("no enable sync decoded after the trace bus was released");
+      return;
+    end
+    region = enable_sync;
+    while (region > 0 && decoder.events[region - 1].kind inside {EV_END, EV_DRAIN}) region--;
+    segments = 0;
+    periodic = 0;
+    drains = 0;
+    drain_length = 0;
+    ends = 0;
+    for (int index = 0; index < enable_sync; index++) begin
+      item = decoder.events[index];
+      if (index < region && item.kind inside {EV_HIT, EV_LITERAL}) segments++;
+      if (index < region && item.kind == EV_SYNC && item.reason == 2'd1) periodic++;
+      if (index >= region && item.kind == EV_DRAIN) begin
+        drains++;
+        drain_length = item.length;
+      end
+      if (index >= region && item.kind == EV_END) ends++;
+    end
+    progress($sformatf("reference: %0d segments, %0d periodic syncs, %0d DRAIN_LIT of %0d branches, %0d ENDs",
+                       reconfig_closes, markers, drain - 1, drain - 1, 1 + pair_ends));
+    progress($sformatf("decoded:   %0d segments, %0d periodic syncs, %0d DRAIN_LIT of %0d branches, %0d ENDs",
+                       segments, periodic, drains, drain_length, ends));
+    if (segments != reconfig_closes || periodic != markers || drains != drain - 1 || (drains > 0 && drain_length != 1)
+        || ends != 1 + pair_ends) begin
+      bench_fail("stream before the release differs from the reference");
+    end
+    item = decoder.events[decoder.events.size() - 1];
+    if (item.kind != EV_END) bench_fail($sformatf("stream ends with %s, not with the END of the last disable",
+                                                  item.describe()));
+  endtask
+
+  // One pass: the queue holds occupancy entries when the disable comes, and the
+  // disable adds drain entries (2 with an open branch, 1 for END alone)
+  task automatic reconfig_case(int occupancy, int drain);
+    link_command_t commands[$];
+    int base;
+    int burst;
+    bit period_one;
+    int markers;
+    int occupied;
+    bit in_effect;
+    bit status_effect;
+    int pair_ends;
+    longint start_cycle;
+
+    // Below 5 entries the spaced groups reach the occupancy alone. Above,
+    // the spaced groups stop at 4 or fewer and a burst of at most five groups
+    // follows, which the stall rule lets through. SYNC_PERIOD 1 gives each
+    // burst group a marker, and its write adds one marker at an idle boundary.
+    period_one = occupancy >= 10;
+    if (occupancy <= 4) base = occupancy;
+    else if (!period_one) base = 4;
+    else base = occupancy % 2 == 0 ? 3 : 2;
+    burst = occupancy <= 4 ? 0 : !period_one ? occupancy - 4 : (occupancy - base - 1) / 2;
+    markers = period_one ? burst + 1 : 0;
+    start_cycle = core_cycle;
+    reconfig_start();
+    if (reconfig_capacity + base < reconfig_entries) begin
+      bench_fail($sformatf("bulk of %0d entries passes the capacity of %0d", reconfig_entries, reconfig_capacity));
+      reconfig_stopped = 1;
+      return;
+    end
+    while (reconfig_entries < reconfig_capacity + base) begin
+      reconfig_spaced(burst == 0 && drain == 2 && reconfig_entries + 1 == reconfig_capacity + base);
+    end
+    if (period_one) begin
+      set_sync_period(1);
+      cycles(20);
+    end
+    for (int group = 0; group < burst; group++) begin
+      group_queue.push_back(group == burst - 1 && drain == 2 ? reconfig_open_group() : repeat_group());
+      reconfig_closes++;
+    end
+    for (int waited = 0; waited < 40 && group_queue.size() > 0; waited++) cycles(1);
+    if (group_queue.size() > 0) begin
+      bench_fail($sformatf("%0d of %0d burst groups held off by rt_stall_req", group_queue.size(), burst));
+      group_queue.delete();
+    end
+    reconfig_stall_check(occupancy);
+
+    // Disable, reprogram, enable and read STATUS, each after the last response
+    occupied = occupancy;
+    enable_state = 2;
+    stream_check.note_disable(core_cycle);
+    occupied += drain;
+    in_effect = occupied <= RECONFIG_ROOM;
+    status_effect = in_effect;
+    stream_check.note_period(core_cycle, 5000);
+    stream_check.note_period(core_cycle, 7);
+    commands.push_back(link_write_command(REG_CTRL, 32'd0, 32'd0));
+    commands.push_back(link_write_command(REG_SYNC_PERIOD, 32'd5000, 32'd5000));
+    commands.push_back(link_write_command(REG_SYNC_PERIOD, 32'd7, 32'd7));
+    commands.push_back(link_write_command(REG_CTRL, 32'd1, 32'd1));
+    commands.push_back(link_read_command(REG_STATUS, {29'd0, 1'b0, in_effect, 1'b0}, 32'h7));
+    reconfig_link(commands, 0);
+    stream_check.note_period(core_cycle, 7);
+    if (reconfig_stopped) return;
+
+    // Disable and enable pairs back to back, then STATUS
+    commands.delete();
+    pair_ends = 0;
+    for (int pair = 0; pair < RECONFIG_PAIRS; pair++) begin
+      if (in_effect) begin
+        stream_check.note_disable(core_cycle);
+        pair_ends++;
+        occupied++;
+      end
+      commands.push_back(link_write_command(REG_CTRL, 32'd0, 32'd0));
+      commands.push_back(link_write_command(REG_CTRL, 32'd1, 32'd1));
+      in_effect = occupied <= RECONFIG_ROOM;
+    end
+    commands.push_back(link_read_command(REG_STATUS, {29'd0, 1'b0, in_effect, 1'b0}, 32'h7));
+    reconfig_link(commands, 1);
+    if (reconfig_stopped) return;
+
+    // Release the bus: the waiting enable takes effect at a cycle the bench
+    // cannot see, so lanes stay uncertain until STATUS bit 1 reads 1
+    enable_state = in_effect ? 1 : 2;
+    drain_pending = !in_effect;
+    ready_mode = READY_ALWAYS;
+    core_mode = CORE_RANDOM;
+    confirm_enable();
+    if (enable_state != 1) bench_fail("enable never took effect after the trace bus was released");
+    cycles(300);
+    finish_run();
+    progress($sformatf("occupancy %0d, drain %0d: STATUS bit 1 %0d after the enable, %0d of %0d pairs wrote an END, %0d cycles",
+                       occupancy, drain, status_effect, pair_ends, RECONFIG_PAIRS, core_cycle - start_cycle));
+    reconfig_check(markers, drain, pair_ends);
+  endtask
+
+  task automatic run_host_reconfig();
+    int cases[$];
+    reconfig_stopped = 0;
+    repeat_new();
+    progress("calibration: one group every ten cycles behind the stopped bus until rt_stall_req rises");
+    reconfig_calibrate();
+
+    // The fullest queue first, as the debugger meets it, then down to empty,
+    // then END alone at the two occupancies around the room of 14
+    for (int occupancy = RECONFIG_ROOM; occupancy >= 0; occupancy--) cases.push_back(occupancy * 4 + 2);
+    cases.push_back(RECONFIG_ROOM * 4 + 1);
+    cases.push_back((RECONFIG_ROOM - 1) * 4 + 1);
+    foreach (cases[index]) begin
+      if (reconfig_stopped) break;
+      progress($sformatf("queue at %0d entries when the disable comes, drain of %0d", cases[index] / 4,
+                         cases[index] % 4));
+      reconfig_case(cases[index] / 4, cases[index] % 4);
+    end
+  endtask
+
+  `include "trenc_tb_cases.svh"
+
   // Watchdog
   initial begin
     #200us;
@@ -2853,6 +3240,7 @@ module trenc_tb;
 
   // Test selection
   initial begin
+    bit found;
     $timeformat(-9, 1, " ns", 10);
     store = new();
     decoder = new(store, 0);
@@ -2878,7 +3266,11 @@ module trenc_tb;
       "poweron": run_poweron();
       "random": run_random();
       "toggle_full": run_toggle_full();
-      default: bench_fail($sformatf("unknown test %s", test_name));
+      "host_reconfig": run_host_reconfig();
+      default: begin
+        run_case(test_name, found);
+        if (!found) bench_fail($sformatf("unknown test %s", test_name));
+      end
     endcase
     progress($sformatf("done at cycle %0d, %0d beats, %0d accepted branches", core_cycle, beats_taken, accepted_lanes));
     if (failures == 0) $display("BENCH PASS");
