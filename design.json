@@ -43,7 +43,8 @@
       "+test=error",
       "+test=counts",
       "+test=poweron",
-      "+test=random"
+      "+test=random",
+      "+test=host_reconfig"
     ]
   },
   "spec": "doc/spec.rst",

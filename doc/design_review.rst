@@ -211,12 +211,16 @@ Cases on the refined plan
        disable. With assertions off, 16 of the 22 ENDs did not arrive. The
        first two pairs alone fit, because the queue stopped draining at 9
        entries in that run.
-     - Fixed in Release 1.1. The debug link takes the data word of a
-       ``CTRL`` write only if the queue held at most 14 entries four cycles
-       before, and the bound of 16 entries holds for any sequence of writes
-       and resets (*Towanda-TRENC Specification*, section Stall threshold).
-     - bench run toggle_full, also the last part of bench run stall; runs
-       bench-03
+     - Fixed in Release 1.1 by holding the data word of a ``CTRL`` write on
+       the debug link while the queue held more than 14 entries. Release 1.2
+       replaces the hold (H3): an enable takes effect in the core domain only
+       at a ``clk_core`` edge that ends a cycle in which the queue holds at
+       most 14 entries, and the bound of 16 entries holds for any sequence of
+       writes, trace bus stalls and resets (*Towanda-TRENC Specification*,
+       section Stall threshold). An enable and disable pair sent while the
+       enable waits writes nothing.
+     - bench runs toggle_full and host_reconfig, also the last part of bench
+       run stall; runs bench-03 and bench-04
 
 Cases on the hold of ``CTRL`` writes
 ====================================
@@ -255,11 +259,12 @@ came from that review, and its remarks on wording were taken into the text.
      - A held write blocks the whole link. A host that stops the trace bus,
        disables, enables and restarts the bus only when the enable completes
        waits for ever, and it cannot read ``STATUS`` meanwhile.
-     - Kept, and stated as a rule for the host in *Towanda-TRENC Ports and
-       Registers*, section Debug link. Letting the core-side enable rise only
-       while the queue has room would avoid the hold, but an enable and
-       disable sent in that time would then give no END. This stays open.
-     - none
+     - Fixed in Release 1.2. The link holds no word, and the core-side
+       enable rises only while the queue has room. An enable and disable sent
+       while the enable waits give no END, and ``STATUS`` bit 1 shows whether
+       an enable took effect (cases H9 to H15 below).
+     - bench run host_reconfig, which times out on Release 1.1's RTL; runs
+       bench-04
    * - H4
      - The ports document did not say which cycle's occupancy decides the
        hold, nor how each reset releases it.
@@ -294,3 +299,78 @@ came from that review, and its remarks on wording were taken into the text.
      - It is timed at one ``clk_core`` period with no exception, and the ECO
        buffers it beside the queue.
      - runs release-03, paths through the ECO cells
+
+
+Cases on the enable that waits for queue room
+=============================================
+
+The rule of Release 1.2 was reviewed by working cases through the
+requirements, the specification and the change alone: the debugger's
+sequence, the S10 case, the bound's argument step by step, a reset of each
+domain around the wait, enable and disable at the link's full rate and the
+sustained rate. The core and debug resets, the stopped bus and the sustained
+rate were worked through cycle by cycle; the trace reset, the periodic marker
+and the slow and free bus were only sketched. No case broke the bound of 16
+entries. The findings below were all on the text, and each was taken into it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 36 22
+
+   * - id
+     - case
+     - disposition
+     - test or run
+   * - H9
+     - A host that enables and then polls ``STATUS`` bit 1 before it
+       restarts a stopped trace bus waits for ever when the queue holds 15
+       or 16 entries, which is the hang of H3 moved to the poll.
+     - The ports document says that ``CTRL`` at 1 with bit 1 at 0 means that
+       the enable waits, and that the host must not wait for bit 1 before it
+       restarts the bus.
+     - bench run host_reconfig reads ``STATUS`` with the bus stopped
+   * - H10
+     - "A debug reset clears ``CTRL.enable``, and the enable never takes
+       effect" was not exact. The queue can reach 14 entries in the cycles
+       before ``rst_dbg_core`` rises, and the enable then takes effect for a
+       cycle or two and its END follows. ``CTRL.enable`` is cleared only
+       later.
+     - Text corrected in both documents: ``rst_dbg_core`` stops the enable,
+       not the clear of ``CTRL``.
+     - see runs bench-05
+   * - H11
+     - Whether a pair writes an END depends on a single ``clk_core`` edge,
+       and the text gave the wrong reason for the missing END. An enable in
+       effect for one cycle, with no group, still gets an END.
+     - The reason is now that the core domain never saw trace enabled, and
+       the text says when a pair on a moving bus gets its END.
+     - bench run host_reconfig (pairs with the bus stopped)
+   * - H12
+     - "Every group is dropped" while the enable waits read as lost trace.
+       The queue holds more than 8 entries in every cycle of the wait, so
+       ``rt_stall_req`` is 1 throughout and the core presents no group.
+     - Text says that no branch is lost by the wait.
+     - queue assertion and reference in every bench run
+   * - H13
+     - Unchanged sentences contradicted the rule: commands taking effect in
+       the order sent, a debug reset always draining and sending END, and
+       the wait said to follow only a disable with a DRAIN_LIT.
+     - Each sentence qualified in both documents.
+     - none (text)
+   * - H14
+     - The bound's argument held, with gaps in wording: where earlier
+       entries are, and that only the core-side enable starts a drain.
+     - Text corrected (*Towanda-TRENC Specification*, section Stall
+       threshold).
+     - none (text)
+   * - H15
+     - Points the change alone did not show: whether the drain, the stage-1
+       mask and the markers follow the core-side enable, what
+       ``queue_nearly_full`` is, and stale text or constraints on the old
+       path to ``clk_dbg``.
+     - The drain, the mask and the markers all follow the core-side enable
+       register, ``queue_nearly_full`` is the occupancy flop of slot 14, and
+       no constraint, exception or assertion named the old path. The
+       Integration Notes and row S10 were brought up to date.
+     - none (read)
+

@@ -260,19 +260,13 @@ value (0 for an unknown address).
 The link handles one command at a time. ``dbg_in_ready`` stays 1 between the
 command word and the data word of a write, falls at the edge that takes the
 last word of a command, and rises again at the edge that takes its response.
-The data word of a ``CTRL`` write is the exception. While the link waits for
-it, ``dbg_in_ready`` is 1 in a ``clk_dbg`` cycle only if the segment queue held
-at most 14 entries in the ``clk_core`` cycle that ended at the edge that began
-it. The occupancy counts the entries that the path builder has written and the
-queue has not yet issued. The queue exceeds 14 entries only after a disable,
-by a write or a debug reset, while the recent-path buffer grants no issue, so
-a ``CTRL`` write sent while trace is enabled is never held. The hold lets a
-disable always find slots for its DRAIN_LIT and END.
-
-While a data word is held, the host can send no other command, since the link
-handles one command at a time, and only a debug reset abandons the write. The
-hold lasts as long as the trace bus is stopped, so the host must not make the
-restart of the trace bus depend on the completion of a ``CTRL`` write.
+The link never waits for the trace bus or the segment queue, whatever
+``trc_ready`` does: ``dbg_in_ready`` depends only on the link's own handshakes
+and the debug reset. With ``dbg_out_ready`` at 1, a command therefore completes
+one ``clk_dbg`` cycle after the edge that takes its last word, and the link
+takes the next command word at the edge after that. A host that stops the
+trace bus can disable, reprogram, enable and read ``STATUS`` before it
+restarts the bus.
 ``dbg_out_valid`` rises at the edge that takes the last word, so the response
 can be taken at the next ``clk_dbg`` edge. ``dbg_out_data`` changes only at an
 edge at which ``dbg_out_valid`` rises, and holds the last response in between. A read returns the register value at
@@ -311,9 +305,10 @@ Registers
      - RO, [0] W1C
      - see fields
      - [0] error, sticky, set by a retire rule error, cleared by a core reset
-       or by writing 1 to it. [1] ``CTRL.enable`` as registered by the core
-       domain, 0 during a core reset and while the core domain sees
-       ``rst_dbg_n`` low. [2] buffer empty: no issued record is
+       or by writing 1 to it. [1] the enable in effect in the core domain:
+       ``CTRL.enable`` as registered there, 0 during a core reset and while
+       the core domain sees ``rst_dbg_n`` low, and 0 while an enable waits
+       for room in the segment queue (see `Requests that meet`_). [2] buffer empty: no issued record is
        on its way to the recent-path buffer and every written record has been
        read out of it, and 1 while the buffer is held by a reset. Records in
        the segment queue, the packetizer and the output FIFO are not counted.
@@ -322,7 +317,9 @@ Registers
 ``CTRL`` and ``SYNC_PERIOD`` are reset by the debug reset. ``STATUS`` bits are
 kept by the core domain, so a debug reset does not clear ``STATUS.error``. A
 ``CTRL`` write takes effect in the core domain at the first ``clk_core`` edge
-after the ``clk_dbg`` edge that updates the register. A ``SYNC_PERIOD`` write
+after the ``clk_dbg`` edge that updates the register, except an enable that
+finds more than 14 entries in the segment queue, which waits for room (see
+`Requests that meet`_). A ``SYNC_PERIOD`` write
 is used by the periodic comparison from the second ``clk_core`` edge after
 that edge (see *Towanda-TRENC Specification*, section Sync markers). A write
 of 1 to ``STATUS`` bit 0 clears the error at the first ``clk_core`` edge after
@@ -364,9 +361,9 @@ synchronized reset rises are ordinary transfers.
      - Groups are dropped. ``rt_stall_req`` is 0 from the second cycle of
        the reset.
      - On a trace reset, groups are accepted and records are discarded until
-       the restart sync. On a debug reset, trace is disabled from the second
-       or third ``clk_core`` edge after ``rst_dbg_n`` falls, so groups are
-       dropped and the open segment is drained.
+       the restart sync. On a debug reset, trace is disabled from the third
+       or fourth ``clk_core`` edge after ``rst_dbg_n`` falls, so groups are
+       dropped and, if trace was in effect, the open segment is drained.
      - A group presented in the first cycle in which the synchronized reset is
        0 is accepted, and with trace enabled its first valid lane is the
        anchor.
@@ -374,8 +371,8 @@ synchronized reset rises are ordinary transfers.
      - ``trc_valid`` is 0 in every cycle in which the synchronized trace
        reset is 1.
      - On a core reset, an offered beat stays until taken, and nothing
-       follows it until the restart sync. On a debug reset, the drained
-       packets and END are sent.
+       follows it until the restart sync. On a debug reset that finds
+       trace in effect, the drained packets and END are sent.
      - ``trc_valid`` stays 0 until the first beat of the restart sync is
        ready. ``trc_ready`` may be 1 in any cycle.
    * - debug link
@@ -421,12 +418,15 @@ Requests that meet
        it.
    * - A configuration write against trace enable.
      - The write takes effect at the first ``clk_core`` edge after the
-       ``clk_dbg`` edge that updates the register. The group in the first
+       ``clk_dbg`` edge that updates the register, except an enable that
+       waits for room in the segment queue (below). The group in the first
        cycle in which the core domain sees enable low is dropped, and the
        group in the first cycle in which it sees enable high is accepted.
        A ``SYNC_PERIOD`` write applies one ``clk_core`` cycle later than a
        ``CTRL`` write. A periodic marker that is already in the queue stays
-       there. Commands take effect in the order they are sent.
+       there. Commands take effect in the order they are sent, except that an
+       enable that waits for room takes effect after the commands sent behind
+       it, and never if its disable takes effect first.
    * - A ``STATUS.error`` clear and a new retire rule error.
      - An error that is set at the ``clk_core`` edge of the clear or at a
        later edge stays set. The write response shows the value before such
@@ -441,17 +441,50 @@ Requests that meet
        marker that the last accepted group places at its own boundary is
        written ahead of the drain, and an idle-boundary marker due in the
        cycle in which the disable is decided is dropped with the request.
-   * - A ``CTRL`` write after a disable whose entries wait in the segment
-       queue, with more than 14 entries there (the trace bus stopped or
-       slow).
-     - The command word is taken, and the data word is held with
-       ``dbg_in_ready`` at 0 until the queue has issued down to 14 entries.
-       The write then takes effect as any other, and its response follows.
-       Trace is disabled throughout the hold, so every later disable that
-       finds trace enabled gets its END, in order, and enable and disable
-       pairs at the link's full rate lose nothing. A debug reset abandons a
-       held write, a core reset clears the queue and releases it, and a
-       trace reset lets the queue issue again.
+   * - A ``CTRL`` enable whose first ``clk_core`` edge ends a cycle in which
+       the segment queue holds more than 14 entries. This happens only after
+       a disable, by a write or a debug reset, whose END (and DRAIN_LIT, if a
+       segment was open) waits in the queue behind a stopped or slow trace
+       bus.
+     - The write completes at once and its response reads 1, as ``CTRL``
+       does from then on. The enable waits: ``STATUS`` bit 1 reads 0 and every
+       group is dropped, with no anchor sync and nothing written, until the
+       first ``clk_core`` cycle in which the queue holds at most 14 entries.
+       The enable takes effect at the edge that ends that cycle, ``STATUS``
+       bit 1 reads 1 from then on, and the first accepted lane is an anchor.
+       Each command is answered one ``clk_dbg`` cycle after its last word
+       throughout. With the trace bus stopped, bit 1 stays 0, so do not wait
+       for it before you restart the bus. ``CTRL`` at 1 with bit 1 at 0
+       means that the enable waits for the queue. No branch is lost: the
+       core is held by ``rt_stall_req`` for the whole wait.
+   * - A ``CTRL`` disable written while the enable still waits.
+     - The write completes at once and ``CTRL`` reads 0. Nothing is written to
+       the stream, because the core domain never saw trace enabled, and
+       ``STATUS`` bit 1 stays 0. An enable and disable pair sent while the
+       trace bus is stopped behind a full queue therefore leaves nothing in
+       the stream. If the queue is down to 14 entries in a ``clk_core`` cycle
+       that ends before the edge at which the disable takes effect, the
+       enable is in effect for at least one cycle, and the disable writes its
+       END as usual. The host
+       sees from ``STATUS`` bit 1 whether an enable took effect.
+   * - A ``CTRL`` disable written while the enable is in effect, whatever the
+       queue holds.
+     - The ordered drain (*Towanda-TRENC Specification*, section Trace
+       enable and disable): the DRAIN_LIT and END always find their two
+       slots, and the queue holds at most 16 entries (*Towanda-TRENC
+       Specification*, section Stall threshold).
+   * - A ``STATUS`` read against an enable that waits or takes effect.
+     - Bit 1 is the enable in effect in the ``clk_core`` cycle that ends at
+       the ``clk_dbg`` edge that takes the command word: 0 while the enable
+       waits, 1 from the edge at which it takes effect.
+   * - A reset while an enable waits.
+     - A debug reset disables in the core domain from the edge after
+       ``rst_dbg_core`` rises, so a waiting enable takes effect only if the
+       queue reaches 14 entries before that edge, and its END then follows as
+       for any debug reset. A core reset empties the queue, so with ``CTRL.enable`` still 1
+       the enable takes effect at the edge that ends the first cycle after
+       the core reset. A trace reset lets the queue issue again, and the enable
+       takes effect once the queue holds at most 14 entries.
    * - The core's two groups after ``rt_stall_req`` rises.
      - Both are accepted and the queue does not overflow.
    * - ``div_phase``.

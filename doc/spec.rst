@@ -163,8 +163,8 @@ No register has an asynchronous reset, so every register can be a scan flop.
      - 4 ``clk_dbg`` cycles (17.8 ns)
      - configuration registers to their defaults, debug link state
      - The core domain sees trace disabled while the pin is low and then
-       ``CTRL.enable`` is 0, so it performs an ordered drain (see `Trace
-       enable and disable`_).
+       ``CTRL.enable`` is 0. If trace was in effect, it performs an ordered
+       drain (see `Trace enable and disable`_).
 
 Resets may be applied alone or together, overlap in any order and last any
 longer time. The divided clocks must already run while ``rst_trc_n`` and
@@ -191,6 +191,9 @@ pin falls until the second or third edge after the pin rises. By then
 ``clk_dbg`` periods asserts ``rst_dbg`` before it rises. A debug reset alone
 therefore disables trace in the core domain at the third or fourth
 ``clk_core`` edge after the pin falls, the edge after ``rst_dbg_core`` rises.
+An enable that waits for room in the segment queue (see `Stall threshold`_)
+can still take effect before that edge, if the queue reaches 14 entries
+first. Its disable by the reset then writes an END like any other.
 
 Minimum length
 --------------
@@ -323,40 +326,54 @@ END of a disable add 2. The queue therefore holds at most
 The bound counts the entries of one disable. With the trace bus stopped, issue
 blocked and the queue full, a second enable and disable from the host would add
 one more END for which the queue has no slot (*Towanda-TRENC Design Review*,
-row S10). The debug link therefore takes the data word of a ``CTRL`` write only
-if the queue held at most 14 entries four cycles before, and holds
-``dbg_in_ready`` at 0 until then (see *Towanda-TRENC Ports and Registers*,
-section Debug link). The rule holds every ``CTRL`` write, whatever its value.
+row S10). The core domain therefore lets an enable take effect only at a
+``clk_core`` edge that ends a cycle in which the queue holds at most 14
+entries. The occupancy counts the entries that the path builder has written
+and the queue has not yet issued. An enable written while the queue holds more
+waits, as long as ``CTRL.enable`` stays 1, and takes effect at the edge that
+ends the first cycle in which the queue has issued down to 14 entries. Until
+then ``STATUS`` bit 1 reads 0 and the core domain sees trace disabled. No
+branch is lost by the wait, because the queue held more than 8 entries in
+every cycle of it, so ``rt_stall_req`` holds the core until the enable is in
+effect. A disable takes effect at once. A disable written while its enable
+still waits writes nothing, because the core domain never saw trace enabled.
+An enable in effect for a single cycle still gets its END. The debug link
+takes every word and answers every command whatever the trace bus does (see
+*Towanda-TRENC Ports and Registers*, section Debug link).
 
-For a data word taken at the end of cycle d, the link reads the occupancy of
-cycle d-4. The core side loads the new enable at the end of cycle d+1, so the
-group presented in cycle d is the last one accepted, and its entries are
-written at the end of cycle d+2. The DRAIN_LIT and END of a disable are
-written at the end of cycle d+3. The data words of two ``CTRL`` writes are at
-least three ``clk_dbg`` cycles (12 core cycles) apart, because each write has a
-command word and a response. A debug reset disables without a data word, but
-only after an enable, and the enable's data word was checked like any other.
+Take an enable that takes effect at the edge that ends cycle e, so that the
+queue held at most 14 entries in cycle e. The drain of a disable is started by
+the core domain's enable register alone, so only an enable that took effect
+writes entries. Every entry written for earlier enables is in the queue in
+cycle e, or was issued before it. While the core domain sees trace
+disabled, the path builder accepts no group and writes no marker, and the
+DRAIN_LIT and END of the disable before it are written at the end of the second
+cycle after the edge at which that disable takes effect. The ``CTRL`` data
+word of the enable follows the data word of that disable by at least three
+``clk_dbg`` cycles (12 core cycles), because each write has a command word and
+a response, and after a disable by a debug reset ``rst_dbg_core`` holds the
+enable off until the reset has ended, at least 13 core cycles after the edge
+at which the disable took effect. So those entries are in the queue before
+cycle e.
 
-Suppose that two disables write their entries after the end of cycle q-1, and
-take the last two of them. From the cycle in which the core side sees the
-earlier disable until the next enable takes effect, the path builder accepts
-no group and writes no marker. Its only writes in that time are the disable's
-own entries, written by the end of cycle d+3. The next ``CTRL`` data word is
-taken at least 12 cycles after d, or after the debug reset has ended (at least
-16 cycles after the entries) for a disable by a debug reset, so the link
-checks that word in cycle d+8 or later. The check counts the earlier
-disable's entries and every group and marker written before them, and finds
-at most 14 entries. After the check, a group or a marker needs
-``rt_stall_req`` at 0 in a cycle after q, and no cycle before the highest
-occupancy has that. Only the entries of the last disable follow, so the queue
-holds at most 16 entries for any sequence of writes and resets. The argument
-holds for a drain written up to seven cycles after its data word.
+The group presented in cycle e is the first that can be accepted after the
+enable, and its entries are written at the end of cycle e+2. From then on the
+queue fills only by groups and markers, which ``rt_stall_req`` bounds, and by
+the DRAIN_LIT and END of the disable that ends this enable; the next enable
+is checked again. Take q as above. If q is earlier than e-2, no group presented
+from cycle e on is accepted and no marker is written before the highest
+occupancy, so only the disable's two entries follow the 14. Otherwise every
+entry written after cycle q belongs to this enable, and the count above gives
+4 + k + 2(5 - k) + k + 2 = 16. The queue therefore holds at most 16 entries
+for any sequence of writes, trace bus stalls and resets. A core reset clears the
+queue and the enable, and a trace reset discards the queue's records until
+the restart sync, so a waiting enable takes effect once it has issued them.
 
-While trace is enabled the queue holds at most 14 entries, so a ``CTRL``
-write sent then is never held. Only a write sent after a disable, while the
-disable's entries wait behind a stopped or slow trace bus, is held, and it
-waits until the queue has issued down to 14 entries or a core reset clears
-the queue. A trace reset lets the queue issue again.
+While trace is in effect the queue holds at most 14 entries, so an enable
+waits only after a disable whose entries wait behind a stopped or slow trace
+bus. The check costs no cell on the retire port's paths or the dictionary
+loop: it gates only the next value of the enable register, from the queue's
+own occupancy flop.
 
 At one segment a cycle, every periodic sync leaves one more entry in the queue.
 The queue settles at 4 entries, and a sync takes it to 5. The request is then
@@ -759,9 +776,13 @@ in way 0 and set 0.
 Trace enable and disable
 ========================
 
-The core domain reads ``CTRL.enable`` directly. A write takes effect at the
-first ``clk_core`` edge after the ``clk_dbg`` edge that updates the register,
-and ``STATUS`` bit 1 follows it at that edge.
+The core domain reads ``CTRL.enable`` directly. A disable takes effect at the
+first ``clk_core`` edge after the ``clk_dbg`` edge that updates the register.
+An enable takes effect at that edge if the segment queue holds at most 14
+entries in the ``clk_core`` cycle that the edge ends, and otherwise at the first later edge that
+ends such a cycle while ``CTRL.enable`` is still 1 (see `Stall threshold`_).
+``STATUS`` bit 1 follows the enable in effect. A disable that finds the
+enable not yet in effect has no effect in the core domain and writes nothing.
 
 When enable rises, the path builder starts with an empty open segment in the
 anchor state. When enable falls, by a write or by a debug reset, the block

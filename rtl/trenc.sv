@@ -121,6 +121,7 @@ module trenc (
     .status_error_clear (status_error_clear),
     .buf_hold_core      (buf_hold_core),
     .stall_request      (rt_stall_req),
+    .queue_nearly_full  (queue_nearly_full),
     .status_error       (status_error),
     .status_enabled     (status_enabled),
     .write_valid        (write_valid),
@@ -236,8 +237,7 @@ module trenc (
     .status_error_clear  (status_error_clear),
     .status_error        (status_error),
     .status_enabled      (status_enabled),
-    .status_buffer_empty (status_buffer_empty),
-    .queue_nearly_full   (queue_nearly_full)
+    .status_buffer_empty (status_buffer_empty)
   );
 
 endmodule

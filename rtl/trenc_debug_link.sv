@@ -19,8 +19,7 @@ module trenc_debug_link (
   output logic        status_error_clear,
   input  logic        status_error,
   input  logic        status_enabled,
-  input  logic        status_buffer_empty,
-  input  logic        queue_nearly_full
+  input  logic        status_buffer_empty
 );
 
   localparam logic [7:0]  ADDRESS_ID          = 8'h00;
@@ -39,7 +38,6 @@ module trenc_debug_link (
   logic        command_take;
   logic        command_write;
   logic        data_take;
-  logic        ctrl_data_next;
   logic [7:0]  read_address;
   logic [31:0] read_value;
   logic [31:0] write_value;
@@ -88,11 +86,6 @@ module trenc_debug_link (
     endcase
   end
 
-  // Hold the data word of a CTRL write while the segment queue holds more than 14 entries, so
-  // that a disable always finds two free slots for its DRAIN_LIT and END.
-  assign ctrl_data_next = (command_take && command_write && read_address == ADDRESS_CTRL)
-                        || (expect_data_q && !data_take && address_q == ADDRESS_CTRL);
-
   // Track the command sequence
   always_ff @(posedge clk_dbg) begin
     if (rst_dbg) begin
@@ -110,7 +103,7 @@ module trenc_debug_link (
         in_ready_q <= 1'b0;
         out_valid_q <= 1'b1;
       end else if (out_take || !out_valid_q) begin
-        in_ready_q <= !(ctrl_data_next && queue_nearly_full);
+        in_ready_q <= 1'b1;
         out_valid_q <= 1'b0;
       end
     end

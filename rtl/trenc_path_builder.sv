@@ -13,6 +13,7 @@ module trenc_path_builder (
   input  logic         status_error_clear,
   input  logic         buf_hold_core,
   input  logic         stall_request,
+  input  logic         queue_nearly_full,
   output logic         status_error,
   output logic         status_enabled,
   output logic [1:0]   write_valid,
@@ -90,11 +91,14 @@ module trenc_path_builder (
     retire_target_q <= rt_target;
   end
 
+  // Let an enable take effect only while the segment queue holds at most 14 entries, so that the
+  // disable that ends it finds two free slots for its DRAIN_LIT and END. A disable takes effect at
+  // once; an enable that is cleared before it took effect leaves nothing in the stream.
   always_ff @(posedge clk_core) begin
     if (rst_core || rst_dbg_core) begin
       retire_enable_q <= 1'b0;
     end else begin
-      retire_enable_q <= cfg_enable;
+      retire_enable_q <= cfg_enable & (retire_enable_q | ~queue_nearly_full);
     end
   end
 
