@@ -20,9 +20,9 @@ read_sdc $::env(PROJECT_DIR)/constraints/trenc_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Find the cells that the change added
-set cells [get_cells -quiet eco_s10_*]
+set cells [get_cells -quiet eco_s12_*]
 if {[llength $cells] == 0} {
-  error "ECO paths: $database has no cell eco_s10_*"
+  error "ECO paths: $database has no cell eco_s12_*"
 }
 set names {}
 foreach cell $cells {
@@ -47,5 +47,5 @@ foreach cell $names {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
-report_checks -through [get_pins eco_s10_ready_gate/Y] -path_delay max -format full_clock_expanded -digits 1
-report_checks -through [get_pins eco_s10_ready_gate/Y] -path_delay min -format full_clock_expanded -digits 1
+report_checks -through [get_pins eco_s12_enable_gate/Y] -path_delay max -format full_clock_expanded -digits 1
+report_checks -through [get_pins eco_s12_enable_gate/Y] -path_delay min -format full_clock_expanded -digits 1

@@ -1,14 +1,15 @@
-# Release 1.1: the change of design review S10 as an ECO on the routed
-# database of Release 1.0.1, which is rebuilt from its own commit
+# Release 1.2: the enable that waits for queue room, as an ECO on the routed
+# database of Release 1.1, which is rebuilt from its own commit. That build
+# rebuilds Release 1.0.1 from its commit in turn.
 
-RELEASE_BASE_COMMIT := 983956d355eab7e4747fcef9d71e71f2666ca55c
+RELEASE_BASE_COMMIT := 4fe576c24da02dd408da2028f3a6f6bb9f48f70c
 RELEASE_BASE_SOURCE := $(CURDIR)/build/base/src
 RELEASE_BASE_RESULTS ?= $(RELEASE_BASE_SOURCE)/build/flow/results/asap7/trenc/base
 RELEASE_BASE_REPORTS ?= $(RELEASE_BASE_SOURCE)/build/flow/reports/asap7/trenc/base
-RELEASE_CHANGE := $(CURDIR)/eco/ctrl_hold.tcl
+RELEASE_CHANGE := $(CURDIR)/eco/enable_room.tcl
 
-# Release 1.0.1 was built at seven threads, and the flow repeats its results
-# exactly only at the thread count that it ran with.
+# Releases 1.0.1 and 1.1 were built at seven threads, and the flow repeats
+# its results exactly only at the thread count that it ran with.
 RELEASE_BASE_CORES := 7
 
 .PHONY: release release-base release-eco release-checksums
@@ -16,22 +17,24 @@ RELEASE_BASE_CORES := 7
 release: release-base
 	$(MAKE) --no-print-directory release-eco
 
-# Rebuild Release 1.0.1 and compare its final DEF and netlist with the
-# released ones. eco/release-1.0.1.md5 is written by release-checksums, from
-# the build of run full-19.
+# Rebuild Release 1.1 and compare its final DEF and netlist with the
+# released ones. eco/release-1.1.md5 is written by release-checksums, from
+# the build of run release-03. The archive is no repository, so its own
+# rebuild of Release 1.0.1 reads this one's history.
 release-base:
 	@if [ -f $(RELEASE_BASE_RESULTS)/6_final.odb ] && \
-		(cd $(RELEASE_BASE_RESULTS) && md5sum --quiet -c $(CURDIR)/eco/release-1.0.1.md5); then \
-		echo "release-base: Release 1.0.1 is built and equals the released one"; \
+		(cd $(RELEASE_BASE_RESULTS) && md5sum --quiet -c $(CURDIR)/eco/release-1.1.md5); then \
+		echo "release-base: Release 1.1 is built and equals the released one"; \
 	else \
 		rm -rf $(RELEASE_BASE_SOURCE) && mkdir -p $(RELEASE_BASE_SOURCE) && \
 		git archive $(RELEASE_BASE_COMMIT) | tar -x -C $(RELEASE_BASE_SOURCE) && \
-		$(MAKE) --no-print-directory -C $(RELEASE_BASE_SOURCE) finish NUM_CORES=$(RELEASE_BASE_CORES) && \
-		cd $(RELEASE_BASE_RESULTS) && md5sum -c $(CURDIR)/eco/release-1.0.1.md5; \
+		GIT_DIR=$$(git rev-parse --absolute-git-dir) \
+			$(MAKE) --no-print-directory -C $(RELEASE_BASE_SOURCE) release NUM_CORES=$(RELEASE_BASE_CORES) && \
+		cd $(RELEASE_BASE_RESULTS) && md5sum -c $(CURDIR)/eco/release-1.1.md5; \
 	fi
 
 release-checksums:
-	cd $(RELEASE_BASE_RESULTS) && md5sum 6_final.def 6_final.v > $(CURDIR)/eco/release-1.0.1.md5
+	cd $(RELEASE_BASE_RESULTS) && md5sum 6_final.def 6_final.v > $(CURDIR)/eco/release-1.1.md5
 
 # Apply the change to the routed database
 # The new RTL's synthesis is the netlist that sign-off proves the ECO

@@ -1,4 +1,4 @@
-# Whole sign-off of Release 1.1: Release 1.0.1's database, the ECO, the
+# Whole sign-off of Release 1.2: Release 1.1's database, the ECO, the
 # hand-off views, the sign-off command and the project's own checks on the
 # final database
 
