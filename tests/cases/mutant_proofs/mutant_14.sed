@@ -1,0 +1,4 @@
+# Mutant 14, way 0 of set 17 stuck valid in the update
+
+s/^module trenc_dictionary (/module trenc_dictionary_mutant (/
+210s/valid_bits\[index\] <= valid_bits\[index\] | pending_select\[1\];/valid_bits[index] <= (valid_bits[index] | ((index == 17) ? 8'd1 : 8'd0)) | pending_select[1];/
