@@ -9,43 +9,48 @@ Registers*, and the design in *Towanda-TRENC Specification*. This note gives
 what you need to place the block, hook it up and close timing and power
 around it.
 
-Every figure names the run that made it. Release 1.1 is the layout of Release
-1.0.1 with one ECO, so the figures of the pins, outline, clock tree and power
-come from run full-19, which Release 1.0.1's release run repeated (runs
-release-02). The figures that the ECO moved come from run release-03, whose
-views ``make readback`` read back as described here. Where a figure is older,
-it names its run.
+Every figure names the run that made it. Releases 1.1 and 1.2 are the layout
+of Release 1.0.1 with one ECO each, so the figures of the pins, outline, clock
+tree and power come from run full-19, which Release 1.0.1's release run
+repeated (runs release-02). The figures that an ECO moved come from the run
+named beside them. Where a figure is older, it names its run.
+
+
+Changes in Release 1.2
+======================
+
+The debug link no longer holds a word for the trace bus. With
+``dbg_out_ready`` at 1, every command completes one ``clk_dbg`` cycle after the
+edge that takes its last word, whatever ``trc_ready`` does, as in Release
+1.0.1. Your debug transport can therefore disable, reprogram, enable and read
+``STATUS`` while the trace funnel is stopped.
+
+An enable now takes effect in the core domain only at a ``clk_core`` edge that
+ends a cycle in which the segment queue holds at most 14 entries. This wait
+happens only after a disable whose END waits in the queue behind a stopped or
+slow trace bus. While the enable waits, ``CTRL`` reads 1 and ``STATUS`` bit 1
+reads 0, and a disable sent before it takes effect leaves nothing in the
+stream. Do not wait for ``STATUS`` bit 1 before you restart a stopped funnel,
+because it stays 0 until the queue drains (*Towanda-TRENC Ports and
+Registers*, section Requests that meet).
+
+The port timing is Release 1.0.1's again. Release 1.1's cells on the debug
+link are removed, and the Liberty views of the trial on Release 1.1's
+database differ from Release 1.0.1's by less than 1 ps in every table
+(``eco/compare_views.py``, runs eco-07). Compared with Release 1.1, the setup
+time of ``dbg_in_data[31]`` at SS falls by up to 67.5 ps and that of
+``dbg_in_data[3]`` by up to 54.2 ps, and the hold time of ``dbg_out_ready``
+by up to 19.9 ps.
 
 
 Changes in Release 1.1
 ======================
 
-The debug link can now hold the data word of a ``CTRL`` write, with
-``dbg_in_ready`` at 0 between the command word and the data word, while the
-segment queue holds more than 14 entries (*Towanda-TRENC Ports and Registers*,
-section Debug link). This happens only after a disable whose entries wait
-behind a stopped or slow trace bus. While a word is held, the link takes no
-other command. Your debug transport must therefore allow ``dbg_in_ready`` to
-fall inside a write, and it must not make the restart of the trace bus depend
-on the completion of a ``CTRL`` write to this block.
-
-The pins, the outline, the macros, the placed cells and the clock tree are
-those of Release 1.0.1, which sign-off's ``frozen`` check holds. Six cells
-were added beside the debug link and the segment queue, and 20 nets were
-routed again. In the Liberty views only the debug link's inputs moved by more
-than 1 ps (``eco/compare_views.py`` on the views of runs release-02 and
-release-03). At SS the setup time of ``dbg_in_data[31]`` grew by up to
-67.6 ps (to 277.6 ps) and that of ``dbg_in_data[3]`` by up to 54.4 ps (to
-248.9 ps), the other address bits' by up to 18.4 ps, and the hold time of
-``dbg_out_ready`` by 19.9 ps (to 1.4 ps). At FF the changes are at most
-31.4 ps. All stay far inside the link's budget of 1780 ps in a 4444 ps
-``clk_dbg`` period.
-
-The new path from ``occupied_q[14]`` to ``in_ready_q`` is one of the pairs of
-exchanging flops in the clock report, where the skew between ``clk_core`` and
-``clk_dbg`` is now 14.9 ps at SS and 19.9 ps at FF (13.7 and 18.3 ps in run
-full-19), and the insertion delay of ``clk_dbg`` at SS is 311.2 ps (311.0 ps).
-The tables below keep the figures of run full-19 otherwise.
+Release 1.1 held the data word of a ``CTRL`` write, with ``dbg_in_ready`` at 0,
+while the segment queue held more than 14 entries. Release 1.2 removes that
+hold. The pins, the outline, the macros, the placed cells and the clock tree
+of both releases are those of Release 1.0.1, which sign-off's ``frozen`` check
+holds.
 
 
 Outline and pins

@@ -264,6 +264,17 @@ figures of release-03 and is written by ``signoff run signoff/trenc.toml --recor
      - 0
      - 51,487
      - 60.9%
+   * - eco-07
+     - 7ce0d74 (Release 1.2's change on release-03's database)
+     - ECO, GDS and sign-off: all layout, timing, frozen, equiv and rtl checks passed; bench checks
+       passed with commit 1fc1bd2's bench
+     - +33.0
+     - 0
+     - func +5.2 (FF); shift +5.2 (FF)
+     - not run
+     - 0
+     - 51,483
+     - 60.9%
 
 Runs full-08 to full-12 are in the record full-08, full-13 and full-14 in the record full-13, the
 release run full-15 in release-01, its read-back in handoff-03 and the ECO stage shown on a change
@@ -276,3 +287,7 @@ the record full-19.
 Run full-21 is the release run of Release 1.0.1, in the record release-02, and the ECO trials of
 Release 1.1 on full-20's database are in eco-06. Release 1.1's release run is release-03, and
 ``signoff.csv`` holds its figures since then.
+
+The trial of Release 1.2's change on Release 1.1's database is eco-07. The router checker's
+pairs on Release 1.1 are classified in route-check-01, the proofs of dictionary mutants 14 and 16
+are in proof-01, and the bench runs of Release 1.2's rule are in bench-04.
