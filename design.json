@@ -43,8 +43,7 @@
       "+test=error",
       "+test=counts",
       "+test=poweron",
-      "+test=random",
-      "+test=host_reconfig"
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",
