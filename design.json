@@ -34,16 +34,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stall",
-      "+test=sync",
+      "+test=sync +then=sync_disable",
       "+test=config",
       "+test=reset_core",
       "+test=reset_trc",
       "+test=reset_dbg",
-      "+test=reset_min",
+      "+test=reset_min +then=reset_window",
       "+test=error",
       "+test=counts",
       "+test=poweron",
-      "+test=random"
+      "+test=random +then=queue_slots,stale_sets"
     ]
   },
   "spec": "doc/spec.rst",

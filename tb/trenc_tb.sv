@@ -3272,6 +3272,7 @@ module trenc_tb;
         if (!found) bench_fail($sformatf("unknown test %s", test_name));
       end
     endcase
+    run_then();
     progress($sformatf("done at cycle %0d, %0d beats, %0d accepted branches", core_cycle, beats_taken, accepted_lanes));
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);
