@@ -221,6 +221,21 @@ Cases on the refined plan
        enable waits writes nothing.
      - bench runs toggle_full and host_reconfig, also the last part of bench
        run stall; runs bench-03 and bench-04
+   * - S11
+     - Found by reasoning and probes of the path builder while the placement
+       of sync markers was written down. A waiting marker is placed only
+       after a single close or at an idle boundary with an empty open segment
+       and no valid lane. Units of 47 conditional branches followed by a group
+       with the 48th and an indirect branch close two segments in every such
+       group, so a periodic marker due there waited 41 segments in a probe,
+       and a restart marker after a trace reset waited likewise (1,327
+       accepted branches discarded, against 196 with the fix below).
+     - Open. The fix under way takes a cycle with no close, no anchor, no
+       error and no disable as a boundary, with the marker ahead of the open
+       segment, which bounds the gap to ``SYNC_PERIOD`` + 2. It needs the
+       bench's periodic-sync checker to follow it first: with the present
+       checker, run config fails on the fixed RTL.
+     - probes only
 
 Cases on the hold of ``CTRL`` writes
 ====================================

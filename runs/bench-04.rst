@@ -124,7 +124,7 @@ entries, after which no enable takes effect::
     BENCH FAIL: cycle 2888: decoded record 144 is nothing, the reference gives END
     BENCH FAIL: cycle 2888: 22 disables found trace enabled and 5 ENDs arrived, 17 lost
 
-It stays in the bench as a listed miss in ``tb/pending``.
+It stays in the bench as a listed miss in ``signoff/pending``.
 
 Results
 -------
@@ -197,6 +197,6 @@ Not checked
   ``STATUS`` bit 1 reads 1 soon after and that the stream then starts with an enable sync.
 - This run does not exercise an enable that waits behind a slow bus, rather than a stopped one, or
   a reset while an enable waits.
-- ``host_reconfig`` is in the sign-off list of bench runs and also ends ``stall``. ``toggle_full``
-  is no longer run in sign-off.
+- ``host_reconfig`` runs in sign-off as the end of ``stall``, since sign-off takes at most twelve
+  bench runs. ``toggle_full`` is no longer run in sign-off.
 - Sign-off, the gate-level simulations and the mutant count were not run for this record.

@@ -17,13 +17,12 @@ group centred on the north edge and the trace and debug pins south.
 ## Status
 
 The figures in this README belong to **Release 1.1, commit 66cd03e** (run release-03), unless a
-row names another run; later commits change only records and documents. Release 1.1 is **signed
-off**: `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` on a fresh clone beside the lock folder,
-with an empty `build/` (the clone was made at c844e26, and 66cd03e, which changes only the ECO
-stage's repair rule, was pulled into it before the ECO stage ran; runs release-03), rebuilt
-Release 1.0.1's database from commit 983956d (equal to the released
-one by the checksums of its final DEF and netlist), applied the ECO, wrote the hand-off views and
-gave:
+row names another run. Release 1.1 is **signed off**: `make signoff NUM_CORES=7
+SIGNOFF_ARGS=--record` on a fresh clone beside the lock folder, with an empty `build/` (the clone
+was made at c844e26, and 66cd03e, which changes only the ECO stage's repair rule, was pulled into
+it before the ECO stage ran; runs release-03), rebuilt Release 1.0.1's database from commit
+983956d (equal to the released one by the checksums of its final DEF and netlist), applied the
+ECO, wrote the hand-off views and gave:
 
     signoff: commit 66cd03e
     signoff run: SIGNOFF PASS trenc: 30 passed; not applicable: antenna, rebuilt, levels, record
@@ -33,58 +32,71 @@ gave:
     own check final-report: PASS
 
 `signoff run signoff/trenc.toml --release` on that build then ended `SIGNOFF PASS trenc: 31
-passed; not applicable: antenna, rebuilt, levels`, with `lock`, `frozen` and `record` judged
-and `make readback` on its views ended `readback: PASS` (runs release-03). The S10 case runs in
-the `stall` run, so it passed on the ECO's netlist and the new synthesis in sign-off's gate-level
-simulations too (24 of 24).
+passed; not applicable: antenna, rebuilt, levels`, and `make readback` on its views ended
+`readback: PASS` (runs release-03). Release 1.0.1 (commit 983956d) is signed off too (runs
+release-02).
 
-Release 1.0.1 (commit 983956d) is signed off too: its release run full-21 gave `SIGNOFF PASS
-trenc: 30 passed` and passed the release bars (runs release-02).
+**Release 1.2 is not released yet.** Its first change is on main with its bench runs and ECO
+script, a second change is still to come, and its release run has not been made. What it changes, and how far each part has come, is
+below; the README's figures stay those of Release 1.1 until Release 1.2's release run.
 
-### What Release 1.1 changes
+### What Release 1.2 changes
 
-Release 1.1 is Release 1.0.1's layout with one functional change, made as a scripted ECO on its
-routed database. Design review row S10, found by reasoning, is now a failing bench run: with the
-trace bus stopped and the segment queue full, enable and disable pairs from the host wrote ENDs
-for which the queue had no slot. On Release 1.0.1's RTL, bench run `toggle_full` (also the end of
-the `stall` run) stopped at the queue's new assertion at the sixth disable, and without
-assertions 16 of 22 ENDs never arrived (runs bench-03). The debug link now takes the data word of
-a `CTRL` write only if the queue held at most 14 entries four cycles before, so every disable
-finds slots for its DRAIN_LIT and END, and the queue's bound of 16 holds for any sequence of
-writes and resets (Towanda-TRENC Specification, section Stall threshold). The rule was
-reviewed by working cases through the documents and the change alone. Its findings H1 to H8
-and their dispositions are in the design review. The packet stream and the queue's write protocol are unchanged, so the
-Python model and the Murphi models are unchanged too.
+- **The debug link answers every command at once** (design review H3). Release 1.1 held the data
+  word of a `CTRL` write while the segment queue held more than 14 entries, so a debugger that
+  stops the trace funnel, disables, reprograms, enables and waits for its writes before it
+  restarts the funnel hung. Bench run `host_reconfig` times out on Release 1.1's RTL (runs
+  bench-04). Now an enable takes effect in the core domain only at a `clk_core` edge that ends a
+  cycle in which the queue holds at most 14 entries, `STATUS` bit 1 shows whether it has, and a
+  disable that finds the enable still waiting writes nothing. The queue's bound of 16 holds for
+  any sequence of writes, bus stalls and resets (Towanda-TRENC Specification, section Stall
+  threshold). Findings H9 to H15 of the review are in the design review.
+- The bench gained runs for resets inside the enable rule, periodic markers against a disable
+  (design review H4, H6) and mutants 12 and 29 (runs bench-05); sign-off's mutant check at
+  commit 4c25ac4 kills 28 of 30, and 14 and 16 survive. Mutant 14 is proved equivalent
+  at the dictionary's ports, and mutant 16 under the rule that no segment issues before the first
+  sync after a core reset (runs proof-01).
+- The router checker's pairs that the ECO records left unexplained are classified: all 737 on
+  Release 1.1 come from the checker's tiling, 728 of them describe geometry the layout does not
+  have, and 9 are M4 to M6 wire ends that the kit's deck flags as a block-wide pattern (runs
+  route-check-01). "0 router violations" in the ECO records counts the pairs with a net of the
+  ECO's last round, in that round's box.
 
-The ECO (`make release`, `eco/ctrl_hold.tcl`) adds five cells beside their fan-in and fan-out and
-changes the next value of `in_ready_q`, and the stage's hold repair adds one buffer on the
-change's own net from `occupied_q[14]`. The flow's ECO stage legalizes them with every other cell
-locked, repairs only the nets that the change touched, routes them to zero violations and refills.
-Sign-off's `frozen` check holds ports, pins, pin order, outline, placement and the clock tree to
-the rebuilt Release 1.0.1 database: 6 cells added, none removed, resized or moved, and 20 nets
-rerouted, with no router violation. `equiv` proves the ECO netlist against the new RTL's synthesis
-and `rtl` against the RTL. Setup and hold in both modes and all three corners are those of Release
-1.0.1 to 0.01 ps, and the paths through the new cells keep at least 557.8 ps of setup at SS and
-44.9 ps of hold at FF (runs release-03, eco-06).
+`make release` builds Release 1.2 as a scripted ECO (`eco/enable_room.tcl`) on Release 1.1's
+routed database, which it first rebuilds from commit
+4fe576c (which in turn rebuilds Release 1.0.1 from 983956d) and checks against
+`eco/release-1.1.md5`. The enable change alone was tried on run release-03's database and signed
+off in that trial: 2 cells added, 6 removed, 26 nets rerouted, setup +33.0 ps at SS, hold +5.2 ps
+at FF, and Liberty views equal to Release 1.0.1's within 1 ps (runs eco-07).
 
 ### Open
 
-- A held `CTRL` write blocks the debug link, so a host that restarts a stopped trace bus only
-  after its `CTRL` write completes waits for ever (design review H3). The interface states the
-  rule for the host; no design change was made.
+- A waiting sync marker, periodic or restart, can wait without bound (design review S11). It is
+  placed only after a single close or at an idle boundary with an empty open segment and no
+  valid lane, so groups that close two segments, or a busy stream that keeps a segment open,
+  starve it: 41 segments in a probe, and 1,327 accepted branches discarded after a trace reset.
+  The fix takes any cycle with no close, no anchor, no error and no disable as a boundary, with
+  the marker ahead of the open segment (gap `SYNC_PERIOD` to `SYNC_PERIOD` + 2). It is for Release
+  1.2 and is not on main yet: the bench's periodic-sync checker must follow it first (run
+  `config` fails on the fixed RTL with today's checker), and its ECO, which an equivalence proof
+  accepts, did not route in its first trial.
+- Release 1.2's release run (a fresh clone at the release commit, `make signoff NUM_CORES=7`,
+  `signoff run --release`, `make readback`). The chain of rebuilds through Release 1.1 under
+  `build/base/` has not yet run to its end from a clean clone: a first attempt was stopped in
+  Release 1.0.1's detailed route, once the second change was found.
+- Bench run `reset_waiting` passes alone but fails when it follows another run in one
+  simulation, so it is not in sign-off's list of twelve runs (`signoff/pending`, runs bench-05).
+- Bench run `toggle_full` fails on the changed RTL by design: it counts an END for each of 22
+  disables, and under the new rule the pairs sent while the enable waits give none
+  (`signoff/pending`, runs bench-04). Its queue assertion stays quiet.
 - The closure aim of +38 ps of setup at SS and of routed skew within 10 ps of the tree stage's:
   +33.2 ps, and routed skew of 32.4, 35.7 and 1.2 ps (`clk_core`, `clk_trc`, `clk_dbg`, SS)
   against 25.0, 24.9 and 0.7 ps at the tree stage (`signoff/pending`, run full-19). The
   specification's targets are met.
-- Resets during a held write, the hold's exact start at 15 entries and a periodic marker against
-  a disable (design review H4, H6) are not run in the bench. No mutant of the sign-off draw lies in
-  the new hold term. Mutants 12, 14, 16 and 29 survive as before (26 of 30, 20 of 20).
-- A close in the anchor's own group with `SYNC_PERIOD` 1 makes a periodic marker due when both
-  queue writes are used, and the RTL places it after the next close, which the bench's
-  periodic-sync checker flags. Bench run `toggle_full` avoids the case, and the specification
-  does not yet state it.
-- A new implementation of the changed RTL from synthesis is not part of this release. `make
-  finish` builds one, but it has not been run; the next full implementation takes it up.
+- Nine wire ends on M4 to M6 break the kit's parallel-run rule, as the same pattern does across
+  the block where the router's checker reports nothing; they are left for the next full
+  implementation (runs route-check-01).
+- A new implementation of the changed RTL from synthesis is for the next full implementation.
 - Hold at FF is +5.2 ps, on a scan path inside `u_dictionary.valid_bits`, as in Release 1.0.1.
 
 Figures of Release 1.1 (run release-03). The row that names full-19 was not measured again:
@@ -127,12 +139,14 @@ is `runs/congestion.png`.
 
 | release | commit | state | how to build it |
 |---|---|---|---|
-| 1.1 | 66cd03e (with the records after it) | **signed off**, release bars passed (runs release-03) | `make signoff NUM_CORES=7` on a clean checkout beside the lock folder: `make release` rebuilds 1.0.1 from commit 983956d under `build/base/`, checks it against `eco/release-1.0.1.md5`, applies `eco/ctrl_hold.tcl`, and the hand-off views, sign-off and own checks follow |
+| 1.2 | not yet released | in progress: RTL, bench and ECO on main, release run not made | `make signoff NUM_CORES=7` on a clean checkout beside the lock folder: `make release` rebuilds 1.1 from commit 4fe576c under `build/base/` (which rebuilds 1.0.1 from 983956d), checks it against `eco/release-1.1.md5`, applies `eco/release.tcl`, and the hand-off views, sign-off and own checks follow |
+| 1.1 | 66cd03e (with the records after it; 4fe576c rebuilds it) | **signed off**, release bars passed (runs release-03) | `make signoff NUM_CORES=7` on a clean checkout beside the lock folder: `make release` rebuilds 1.0.1 from commit 983956d under `build/base/`, checks it against `eco/release-1.0.1.md5`, applies `eco/ctrl_hold.tcl`, and the hand-off views, sign-off and own checks follow |
 | 1.0.1 | 983956d (the design of 73effb6 with its records) | **signed off**, release bars passed (runs release-02; also full-19 and full-20) | check out 983956d and run `make signoff NUM_CORES=7` |
 | 1.0 | d2afd80 | **not signed off**: its release run (full-15) failed on the one-segment goal, then open (runs release-01) | check out d2afd80 |
 
-The flow repeats its results exactly only at the thread count that it ran with, so Release
-1.0.1 is always rebuilt at seven threads.
+The flow repeats its results exactly only at the thread count that it ran with, so Releases
+1.0.1 and 1.1 are always rebuilt at seven threads. Release 1.1's change script is
+`eco/ctrl_hold.tcl` at commit 4fe576c.
 
 The hand-off views are built from the final database by these commands, into `build/handoff/`:
 
@@ -170,7 +184,7 @@ Limits that the design states:
 | `tb/` | self-checking testbench `trenc_tb` with a packet decoder; `tb/models/` holds the project's model of `fakeregfile_128x64` and of the kit cells it instantiates; `tb/scan/` the scan shift bench; `tb/xsim/` the four-state reset bench |
 | `model/` | reference encoder and decoder (Python), Murphi models of the packets and of the dictionary pipeline |
 | `constraints/` | `trenc_func.sdc` and `trenc_shift.sdc` (ps, fF), the signed-off modes; `trenc_flow.sdc`, the functional constraints with `scan_en` and `test_mode` freed, for the flow |
-| `eco/` | Release 1.1's ECO: the change script, the start database's fill removal, the checksums of Release 1.0.1's final DEF and netlist, the path report through the new cells and a Liberty comparison |
+| `eco/` | Release 1.2's ECO: the change scripts and their edit procedures, the start database's fill removal, the checksums of Release 1.0.1's and 1.1's final DEF and netlist, the path report through the new cells and a Liberty comparison |
 | `flow/` | Tcl flow library on OpenROAD-flow-scripts: outline, scan flop swap, macros, pins, power grid, taps, scan stitching, clock tree hooks, routing settings, ECO, reports, floorplan check, hand-off views |
 | `signoff/` | `trenc.toml`, the locked `trenc.limits.toml`, and `pending` |
 | `doc/` | specification, interface, design review, integration notes |
@@ -188,11 +202,11 @@ platform, Yosys with `read_slang`, OpenROAD, KLayout (the flow's GDS merge), Ver
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs (`.ci/run` calls it): `signoff run signoff/trenc.toml --only lock,design,bench,mutants,coverage`, the model's self-test, the flow through global placement with the scan chains stitched, `signoff run --early` on the placed database, and the floorplan and chain check; ends with a line `N passed, N failed` |
-| `make bench` | all twelve bench runs in Verilator (`make bench TEST=workload` for one; `TEST=toggle_full` runs the S10 case alone) |
+| `make bench` | the twelve runs of sign-off's list and the runs that sign-off takes after them (`host_reconfig`, `reset_window`, `reset_waiting`, `sync_disable`, `queue_slots`, `stale_sets`), each alone in Verilator (`make bench TEST=workload` for one; `TEST=toggle_full` runs the S10 case alone) |
 | `make place` | synthesis through global placement, with reports of slack per clock and mode and of column and channel utilization |
 | `make cts`, `make route`, `make finish` | the flow to the clock tree, to detailed routing, and to the final database and GDS (each runs the stages before it) |
-| `make signoff` | `make release` (Release 1.0.1 rebuilt from its commit, then the ECO), `make handoff`, `make eco-paths`, `signoff run signoff/trenc.toml` and the project's own checks on the final database; the summary is in `build/signoff-summary.txt` |
-| `make release`, `make release-base`, `make release-eco` | Release 1.1 from Release 1.0.1's database: both steps, the rebuild and checksum check of 1.0.1, or the ECO alone |
+| `make signoff` | `make release` (Release 1.1 rebuilt from its commit, then the ECO), `make handoff`, `make eco-paths`, `signoff run signoff/trenc.toml` and the project's own checks on the final database; the summary is in `build/signoff-summary.txt` |
+| `make release`, `make release-base`, `make release-eco` | Release 1.2 from Release 1.1's database: both steps, the rebuild and checksum check of 1.1, or the ECO alone |
 | `make eco-paths` | worst setup and hold paths through the ECO cells in both modes at SS and FF, from the hand-off SPEF |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and both mode SDCs in `build/handoff/` (also `make gds`, `lef`, `liberty`, `netlist`, `spef`, `sdc`) |
 | `make readback` | reads the hand-off views back in fresh sessions, one corner each (`HANDOFF_DIR=...` for other views); ends `readback: PASS` or lists its misses |
