@@ -188,11 +188,13 @@ A retire group is the value of ``rt_valid``, ``rt_type``, ``rt_taken`` and
 ``rt_target`` is always the address at which execution continues after the
 branch. ``rt_taken`` gives the outcome bit recorded for the lane.
 
-A group is accepted when it is presented in a cycle in which the synchronized
-core reset is 0 and the core domain sees trace enabled. Any other group is
-dropped. The group presented in the ``clk_core`` cycle that ends at the edge
-at which an enable, a disable or a debug reset takes effect is the first that
-it admits or drops. The first valid lane accepted after trace enable, after a
+A group is accepted when the synchronized core reset is 0 in the cycle in
+which it is presented and in the next, and the core domain sees trace enabled.
+Any other group is dropped, so the group presented in the cycle before the
+synchronized reset rises is dropped with those presented during the reset.
+The group presented in the ``clk_core`` cycle that ends at the edge at which an
+enable, a disable or a debug reset takes effect is the first that it admits or
+drops. The first valid lane accepted after trace enable, after a
 core reset or after an error is the anchor, which supplies the start address
 and records no outcome.
 

@@ -205,10 +205,12 @@ first or the last, can fall inside the synchronizer's sampling window, so at lea
 three consecutive edges sample 0 and the internal reset is 1 for at least three
 consecutive cycles. That covers everything the reset must clear:
 
-* Every register of the domain clears at the end of the first of these
-  cycles. The enable register that masks the lanes in stage 2 is one of
-  them, so the retire group of every cycle in which ``rst_core`` is 1 is
-  dropped.
+* Every register of the domain that has a reset clears at the end of the
+  first of these cycles. The others carry data that a cleared valid flag or
+  enable masks, such as the registered retire port of stage 1. The enable
+  register that masks the lanes in stage 2 clears, so the retire group of
+  every cycle in which ``rst_core`` is 1 is dropped. The group of the cycle
+  just before is dropped too, because the reset clears its stage-2 result.
 * The other domain samples the reset through one register. Three ``clk_core``
   cycles always contain a ``clk_trc`` edge, and every ``clk_trc`` cycle contains
   a ``clk_core`` edge, so the buffer unit is held on both sides.
