@@ -27,7 +27,7 @@ keep_out = {"M2": (25, 0, 13, 31), "M3": (25, 0, 13, 31), "M4": (25, 48, 24, 48)
 keep_out_lef = {"M2": (25, 0, 12.5, 31), "M3": (25, 0, 12.5, 31), "M4": (25, 48, 24.25, 48),
                 "M5": (25, 48, 24.25, 48), "M6": (50, 48, 32.25, 48)}
 corner_spacing = {"M2": 20, "M3": 20, "M4": 40, "M5": 40, "M6": 40}
-gds_layers = {"M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0), "M6": (60, 0), "M7": (70, 0)}
+gds_layers = {"M1": (19, 0), "M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0), "M6": (60, 0), "M7": (70, 0)}
 
 # Read the pairs
 pairs = []
@@ -145,6 +145,8 @@ for pair in pairs:
         on_metal = any(polygon.inside(box.center()) for polygon in polygons)
     if on_metal:
         pair["layout"] = "on metal"
+    elif pair["layer"] not in keep_out:
+        pair["layout"] = "not judged"
     else:
         touching = [polygon for polygon in polygons if polygon.bbox().enlarged(to_dbu(60), to_dbu(60)).overlaps(box.enlarged(1, 1))]
         hits = keep_out_hits(pair["layer"], touching, keep_out) + corner_hits(pair["layer"], touching, box)
