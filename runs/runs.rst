@@ -5,7 +5,8 @@ Setup is at SS (0.63 V, 100 C) with 5% OCV derates (10% on the register-file mac
 setup uncertainty; hold is the worst of the sign-off corners. The place runs are timed with ideal
 clocks after global placement. Overflow is the global router's, DRC the detailed router's count.
 Utilization is the standard-cell and macro area over the core. ``signoff.csv`` holds the main
-figures of full-22 and is written by ``signoff run signoff/trenc.toml --record``.
+figures of release-04, which equal full-22's, and is written by ``signoff run signoff/trenc.toml
+--record``.
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +286,16 @@ figures of full-22 and is written by ``signoff run signoff/trenc.toml --record``
      - 0
      - 50,509
      - 59.8%
+   * - release-04
+     - 732cdff (Release 1.2), fresh clone beside the lock folder
+     - GDS and sign-off: SIGNOFF PASS (29 passed), release bars passed (30), own checks and readback passed; routed and final databases equal to full-22's
+     - +28.6
+     - 0
+     - func +8.8 (FF); shift +8.8 (FF)
+     - 0
+     - 0
+     - 50,509
+     - 59.8%
 
 Runs full-08 to full-12 are in the record full-08, full-13 and full-14 in the record full-13, the
 release run full-15 in release-01, its read-back in handoff-03 and the ECO stage shown on a change
@@ -295,8 +306,7 @@ database that found the cause of its slew misses is eco-05, and full-19 and full
 the record full-19.
 
 Run full-21 is the release run of Release 1.0.1, in the record release-02, and the ECO trials of
-Release 1.1 on full-20's database are in eco-06. Release 1.1's release run is release-03, and
-``signoff.csv`` holds its figures since then.
+Release 1.1 on full-20's database are in eco-06. Release 1.1's release run is release-03.
 
 The trial of Release 1.2's change on Release 1.1's database is eco-07. The router checker's
 pairs on Release 1.1 are classified in route-check-01, the proofs of dictionary mutants 14 and 16
@@ -304,3 +314,6 @@ are in proof-01, and the bench runs of Release 1.2's rule are in bench-04.
 
 Release 1.2's implementation from synthesis is full-22, and the bench runs that check every sync
 marker's place are in bench-06.
+
+Release 1.2's release run is release-04, which repeated full-22, and the router checker's pairs on
+its routed database are classified in route-check-02.
