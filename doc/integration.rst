@@ -9,23 +9,31 @@ Registers*, and the design in *Towanda-TRENC Specification*. This note gives
 what you need to place the block, hook it up and close timing and power
 around it.
 
-Every figure names the run that made it. Releases 1.1 and 1.2 are the layout
-of Release 1.0.1 with one ECO each, so the figures of the pins, outline, clock
-tree and power come from run full-19, which Release 1.0.1's release run
-repeated (runs release-02). The figures that an ECO moved come from the run
-named beside them. Where a figure is older, it names its run.
+Every figure names the run that made it. Release 1.2 is laid out anew from
+synthesis, and its figures come from its release run, release-04, unless a
+figure names another run.
 
 
 Changes in Release 1.2
 ======================
 
+Release 1.2 is a new layout on Release 1.1's floorplan. The outline, the macro
+places and the north and south pin groups are unchanged. The placed cells, the
+clock tree, the pin order that the placer chooses inside the debug, east and
+west groups, and the port timing are new, so take them from Release 1.2's
+views.
+
+The supply pins are now the block's M7 straps, which you reach from M8 (see
+`Supply pins and blockages`_). In Release 1.1 they were M6 straps under the
+abstract's M7 obstruction, which a parent could not reach.
+
 The debug link no longer holds a word for the trace bus. With
 ``dbg_out_ready`` at 1, every command completes one ``clk_dbg`` cycle after the
-edge that takes its last word, whatever ``trc_ready`` does, as in Release
-1.0.1. Your debug transport can therefore disable, reprogram, enable and read
-``STATUS`` while the trace funnel is stopped.
+edge that takes its last word, whatever ``trc_ready`` does. Your debug
+transport can therefore disable, reprogram, enable and read ``STATUS`` while
+the trace funnel is stopped.
 
-An enable now takes effect in the core domain only at a ``clk_core`` edge that
+An enable takes effect in the core domain only at a ``clk_core`` edge that
 ends a cycle in which the segment queue holds at most 14 entries. This wait
 happens only after a disable whose END waits in the queue behind a stopped or
 slow trace bus. While the enable waits, ``CTRL`` reads 1 and ``STATUS`` bit 1
@@ -34,13 +42,14 @@ stream. Do not wait for ``STATUS`` bit 1 before you restart a stopped funnel,
 because it stays 0 until the queue drains (*Towanda-TRENC Ports and
 Registers*, section Requests that meet).
 
-The port timing is Release 1.0.1's again. Release 1.1's cells on the debug
-link are removed, and the Liberty views of the trial on Release 1.1's
-database differ from Release 1.0.1's by less than 1 ps in every table
-(``eco/compare_views.py``, runs eco-07). Compared with Release 1.1, the setup
-time of ``dbg_in_data[31]`` at SS falls by up to 67.5 ps and that of
-``dbg_in_data[3]`` by up to 54.2 ps, and the hold time of ``dbg_out_ready``
-by up to 19.9 ps.
+A waiting sync marker is now also placed at a cycle with no segment close, no
+anchor, no retire rule error and no disable, ahead of the open segment. A
+cycle that closes two segments is always followed by one that closes at most
+one, so the stream carries a periodic sync every ``SYNC_PERIOD`` to
+``SYNC_PERIOD`` + 2 segments, and a restart sync no later than the next such
+cycle while the core goes on retiring branches (*Towanda-TRENC
+Specification*, section Sync markers). A decoder that counted on exactly
+``SYNC_PERIOD`` segments between syncs must allow the two more.
 
 
 Changes in Release 1.1
@@ -48,9 +57,7 @@ Changes in Release 1.1
 
 Release 1.1 held the data word of a ``CTRL`` write, with ``dbg_in_ready`` at 0,
 while the segment queue held more than 14 entries. Release 1.2 removes that
-hold. The pins, the outline, the macros, the placed cells and the clock tree
-of both releases are those of Release 1.0.1, which sign-off's ``frozen`` check
-holds.
+hold. Release 1.1 was Release 1.0.1's layout with one ECO.
 
 
 Outline and pins
@@ -75,7 +82,7 @@ fourth M5 track (0.192 um), with four pitches (0.768 um) between groups. A pin
 that would fall on an M5 power strap moves by whole tracks away from the
 centre until it is clear, so a step can be up to 0.624 um there.
 
-.. list-table:: North edge, M5, run full-19 (as in full-15)
+.. list-table:: North edge, M5, run release-04
    :header-rows: 1
    :widths: 12 52 8 10 10 8
 
@@ -128,7 +135,7 @@ The trace pins lie west of the buffer macros and the debug pins east of them,
 on adjacent M5 tracks. The placer orders the pins inside each group, and the
 abstract gives every position.
 
-.. list-table:: South edge, M5, run full-19 (as in full-15)
+.. list-table:: South edge, M5, run release-04
    :header-rows: 1
    :widths: 12 52 8 10 10 8
 
@@ -160,9 +167,9 @@ East and west edges
 Both side groups lie in the south band, below the dictionary macros, which
 start at y 45.648 um. The pin placer orders these pins inside their bands by
 wire length to the placed cells, so they follow placement and differ from
-those of run full-15.
+release to release.
 
-.. list-table:: East and west edges, M4, run full-19
+.. list-table:: East and west edges, M4, run release-04
    :header-rows: 1
    :widths: 12 52 8 10 10 8
 
@@ -173,23 +180,23 @@ those of run full-15.
      - last y
      - pitch
    * - east
-     - ``clk_ts`` (29.772) and ``ts_gray`` as placed
+     - ``clk_ts`` (23.244) and ``ts_gray`` as placed
      - 65
-     - 16.236
+     - 16.908
      - 43.596
      - 0.096 or more
    * - west
-     - ``scan_out`` bits 0, 10, 11, 15, 7, 12, 9, 14, 5, 1, 3, 6, 8, 2,
-       4 and 13
+     - ``scan_out`` bits 12, 0, 10, 9, 5, 3, 14, 1, 6, 2, 4, 13, 7, 8,
+       11 and 15
      - 16
      - 5.004
-     - 11.628
+     - 13.740
      - 0.096 or more
    * - west
      - ``test_mode``
      - 1
-     - 41.964
-     - 41.964
+     - 32.556
+     - 32.556
      -
    * - west
      - ``scan_in`` bits 9 to 1, 15 to 10 and 0, then ``scan_en``
@@ -197,6 +204,7 @@ those of run full-15.
      - 42.060
      - 43.596
      - 0.096
+
 
 Supply pins and blockages
 -------------------------
@@ -209,6 +217,11 @@ below it. These are the values that ``flow/pdn.tcl`` builds the grid with.
 Every strap is one rectangle of its pin in the abstract, so take the number of
 pairs, the net of each strap and its exact extent from the abstract of the
 release that you integrate. The M6 and lower straps are not pins.
+
+In run release-04 there are 15 pairs. Each strap runs from y 1.071 to
+108.279 um. The first ``VSS`` strap lies at x 3.584 to 3.872 um with its
+``VDD`` strap at 3.968 to 4.256 um, and the last pair at 155.904 to 156.192 um
+(``VSS``) and 156.288 to 156.576 um (``VDD``).
 
 Connect your grid on M8. Run M8 straps across the block and land V7 vias on
 the M7 straps where they cross them. A V7 cut with its M7 enclosure fits
@@ -259,7 +272,7 @@ the mean insertion delay of the block's own domain as source latency. In a
 parent that clocks both sides from one tree, balance the far registers to the
 block's ``clk_core`` pin plus that delay.
 
-.. list-table:: Insertion delay in ps, run full-19
+.. list-table:: Insertion delay in ps, run release-04
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -269,32 +282,32 @@ block's ``clk_core`` pin plus that delay.
      - FF, source latency
      - FF, registers
    * - ``clk_core``
-     - 280.2
-     - 285.5 to 317.9
-     - 171.8
-     - 172.0 to 201.0
+     - 261.8
+     - 269.9 to 292.2
+     - 158.4
+     - 161.8 to 178.5
    * - ``clk_trc``
-     - 300.6
-     - 312.2 to 348.0
-     - 179.2
-     - 185.2 to 211.1
+     - 270.9
+     - 273.4 to 316.9
+     - 161.1
+     - 160.8 to 194.5
    * - ``clk_dbg``
-     - 291.8
-     - 309.7 to 311.0
-     - 186.0
-     - 196.7 to 198.1
+     - 259.3
+     - 275.6 to 277.0
+     - 161.9
+     - 171.8 to 173.0
    * - ``clk_ts``
-     - 92.8
-     - 99.6 to 103.1
-     - 54.4
-     - 57.1 to 60.7
+     - 93.1
+     - 100.7 to 102.6
+     - 54.3
+     - 58.1 to 59.9
 
 The register ranges come from the clock report (``make clock-report``), which
 takes the late arrival at every clock pin with the SDC's derates. The source
 latency is the mean arrival that the port budgets count from, as the flat
 netlist gives it with its parasitics in a fresh timing session (the flat step
 of ``make readback``). The register files' clock pins are listed apart: the
-latest, on ``clk_trc``, is at 359.1 ps at SS, which is the insertion delay that
+latest, on ``clk_trc``, is at 327.5 ps at SS, which is the insertion delay that
 the clock report holds to 420 ps.
 
 
@@ -417,10 +430,10 @@ figures of the table above, from the same run.
    create_clock -name trace_far -period 2222 -waveform {0 555.5}
    create_clock -name debug_far -period 4444 -waveform {0 555.5}
    create_clock -name timestamp_far -period 10000
-   set_clock_latency -source 280.2 [get_clocks core_far]
-   set_clock_latency -source 300.6 [get_clocks trace_far]
-   set_clock_latency -source 291.8 [get_clocks debug_far]
-   set_clock_latency -source 92.8 [get_clocks timestamp_far]
+   set_clock_latency -source 261.8 [get_clocks core_far]
+   set_clock_latency -source 270.9 [get_clocks trace_far]
+   set_clock_latency -source 259.3 [get_clocks debug_far]
+   set_clock_latency -source 93.1 [get_clocks timestamp_far]
 
    # Trace bus
    set_input_delay -clock trace_far -max 1000 [get_ports trc_ready]
@@ -457,17 +470,17 @@ retire port and ``div_phase`` against ``core_far`` and ``ts_gray`` against
 port budgets above, with the setup uncertainty of ``trace_far`` and
 ``debug_far`` applied on the paths into the block.
 
-The model and the flat netlist were compared port by port, at SS and FF, in
-run full-19. The largest difference on a functional interface was 93.4 ps, at
-the hold check of ``trc_valid`` at SS (the model reads more slack), 108.1 ps
-at the setup check of ``scan_in[0]`` at SS, and 265.6 ps at the bound of
-``rst_trc_n``. At SS the model's worst retire port setup slack was +148.2 ps
-against +117.8 ps flat, and its worst retire hold slack +87.9 ps against
-+51.3 ps flat. The model carries no on-chip variation inside the
-block, and a clock-to-output arc keeps only the longest path through the block.
-Close your final timing on
-the netlist with its parasitics, or keep that margin. The 25 reserved or
-constant debug bits, ``test_mode`` and ``scan_en`` have no arcs.
+The model and the flat netlist were compared port by port, at SS and FF, by
+the model and flat steps of ``make readback`` in run release-04. The largest
+difference on a functional interface was 199.7 ps, at the hold check of
+``trc_valid`` at SS (the model reads more slack), 110.7 ps at the setup check
+of ``scan_in[12]`` at SS, and 231.8 ps at the bound of ``rst_trc_n``. At SS the
+model's worst retire port setup slack was +123.7 ps against +137.2 ps flat, and
+its worst retire hold slack +86.9 ps against +50.5 ps flat. The model carries
+no on-chip variation inside the block, and a clock-to-output arc keeps only the
+longest path through the block. Close your final timing on the netlist with its
+parasitics, or keep that margin. The 25 reserved or constant debug bits,
+``test_mode`` and ``scan_en`` have no arcs.
 
 
 Scan
@@ -492,10 +505,10 @@ mode every clock gate is open and the timestamp register takes ``clk_core``.
 Hold ``test_mode`` at 0 in functional operation.
 
 A chain's length follows the flop count and its membership follows placement.
-The table is the chain report of run full-19, which ``make scan-flush`` checks
+The table is the chain report of run release-04, which ``make scan-flush`` checks
 by shifting a pattern through every chain of the final netlist.
 
-.. list-table:: Scan chains, run full-19
+.. list-table:: Scan chains, run release-04
    :header-rows: 1
    :widths: 15 25 25 35
 
@@ -505,32 +518,36 @@ by shifting a pattern through every chain of the final netlist.
      - data at ``scan_out``
    * - 0
      - 453
-     - 1
+     - 0
      - inverted
-   * - 1 to 6
+   * - 1 to 4
      - 452 each
      - 0
      - not inverted
-   * - 7
+   * - 5
      - 452
      - 2
      - not inverted
-   * - 8 and 9
+   * - 6 to 8
      - 452 each
      - 0
      - not inverted
-   * - 10 and 11
+   * - 9 and 10
      - 453 each
      - 0
      - inverted
-   * - 12 to 14
+   * - 11
+     - 452
+     - 0
+     - not inverted
+   * - 12
+     - 453
+     - 1
+     - inverted
+   * - 13 to 15
      - 452 each
      - 0
      - not inverted
-   * - 15
-     - 453
-     - 0
-     - inverted
 
 Power
 =====
@@ -539,17 +556,19 @@ Static IR drop inside the block is held to 3% of 0.63 V per rail (18.9 mV),
 assuming 3 mW for each of the 12 register files. This is the block's share
 only. Your grid adds its own drop in series, so budget it separately.
 
-.. list-table:: Power and IR drop, run full-19
+.. list-table:: Power and IR drop, run release-04
    :header-rows: 1
    :widths: 50 50
 
    * - figure
      - value
    * - power on the testbench's sustained workload, typical corner
-     - 105.2 mW (sign-off's power analysis; its split by instance was not
-       read for this run)
-   * - static IR drop, worst rail, at that power
-     - 0.92% (6.46 mV) on ``VDD``, 0.64% (4.49 mV) on ``VSS``
+     - 105.2 mW, of which 90.9 mW in the register files and 6.4 mW in the
+       clock network (sign-off's power analysis)
+   * - static IR drop, worst rail, at that power, fed over the 15 M7 pin
+       straps of each net
+     - 7.60 mV on ``VDD`` and 7.90 mV on ``VSS``, which sign-off counts as
+       1.09% and 1.13% of its 0.7 V supply
 
 
 Hand-off views
@@ -603,19 +622,19 @@ are written by the timer from them, so they carry the resolved port budgets
 but not the comments.
 
 Note that in an OpenROAD or OpenSTA session of your own, mode ``shift`` shows
-a hold miss at some ``scan_out`` pins (-109.3 ps at ``scan_out[10]`` at SS in
-run full-19, where sign-off's worst scan output hold at SS is +103.9 ps). The case analysis that holds
-``test_mode`` at 1 disables the arc through each clock gate, so the scan clock
-copies at the gate outputs start at 0 ps and lose the tree delay ahead of the
-gates.
+a hold miss at some ``scan_out`` pins (-93.4 ps at ``scan_out[12]`` at SS in
+run release-04, where sign-off's worst scan output hold at SS is +96.4 ps, at
+the same pin). The case analysis that holds ``test_mode`` at 1 disables the arc
+through each clock gate, so the scan clock copies at the gate outputs start at
+0 ps and lose the tree delay ahead of the gates.
 
 
 Figures
 =======
 
-The figures below come from run full-19, the routed block with extracted
-parasitics, whose sign-off ended SIGNOFF PASS at commit 73effb6. The limits are those of *Towanda-TRENC
-Specification*.
+The figures below come from run release-04, the routed block with extracted
+parasitics, whose sign-off ended SIGNOFF PASS at commit 732cdff. The limits
+are those of *Towanda-TRENC Specification*.
 
 .. list-table::
    :header-rows: 1
@@ -623,38 +642,38 @@ Specification*.
 
    * - figure
      - target
-     - run full-19
+     - run release-04
    * - die outline
      - about 1.5:1
      - 163.066 x 109.484 um
    * - utilization of the core, macros and taps included
      - 54% at start
-     - 60.9% after routing
+     - 59.8% after routing
    * - placed cells
      - about 48,000
-     - 51,481 (44,746 after synthesis)
+     - 50,509 (44,981 after synthesis)
    * - output FIFO depth
      - 16 to 28 entries
      - 16 entries
    * - SLVT share
      - 25% at most
-     - 0.76%
+     - 0.58%
    * - setup slack, ``func``, SS
      - 0 ps or more
-     - +33.2 ps
+     - +28.6 ps
    * - hold slack, ``func``, SS, TT and FF
      - 0 ps or more
-     - +35.6, +16.8 and +5.2 ps
+     - +35.1, +19.4 and +8.8 ps
    * - setup and hold slack, ``shift``
      - 0 ps or more
-     - +1,636.5 ps setup, hold as in ``func``
+     - +1,760.9 ps setup, hold as in ``func``
    * - skew between ``clk_core`` and ``clk_trc``, ``clk_dbg`` at exchanging
        flops
      - 80 ps at most
-     - 33.7 and 13.7 ps at SS, 17.1 and 18.3 ps at FF
+     - 10.6 and 12.1 ps at SS, 8.6 and 6.3 ps at FF
    * - static IR drop per rail
      - 3% at most
-     - 0.92%
+     - 1.13%
    * - branches per core cycle, workload run
      - 4
      - 4.000
