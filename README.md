@@ -10,53 +10,34 @@ divided clocks, an asynchronous timestamp clock (`clk_ts`), and a scan shift mod
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed block of Release 1.2's implementation (run full-22): the dictionary row
+The picture is the routed block of Release 1.2 (run release-04): the dictionary row
 of four face-to-face macro pairs across the middle, the buffer pairs at the south edge, the retire
 pin group centred on the north edge and the trace and debug pins south.
 
 ## Status
 
-The figure table in this README belongs to **Release 1.2's implementation, commit 8d551f6** (run
-full-22); the figures in the text name their runs. The last release is **Release 1.1** (commit
-66cd03e), **signed off**: `make signoff NUM_CORES=7
-SIGNOFF_ARGS=--record` on a fresh clone beside the lock folder, with an empty `build/` (the clone
-was made at c844e26, and 66cd03e, which changes only the ECO stage's repair rule, was pulled into
-it before the ECO stage ran; runs release-03), rebuilt Release 1.0.1's database from commit
-983956d (equal to the released one by the checksums of its final DEF and netlist), applied the
-ECO, wrote the hand-off views and gave:
-
-    signoff: commit 66cd03e
-    signoff run: SIGNOFF PASS trenc: 30 passed; not applicable: antenna, rebuilt, levels, record
-    own check scan-flush: PASS
-    own check reset-x: PASS
-    own check clock-report: PASS
-    own check final-report: PASS
-
-`signoff run signoff/trenc.toml --release` on that build then ended `SIGNOFF PASS trenc: 31
-passed; not applicable: antenna, rebuilt, levels`, and `make readback` on its views ended
-`readback: PASS` (runs release-03). Release 1.0.1 (commit 983956d) is signed off too (runs
-release-02).
-
-**Release 1.2 is signed off in run full-22 but not released.** Its implementation from synthesis
-(run full-22) passed sign-off: `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` at commit 8d551f6
+**Release 1.2 is released and signed off at commit 732cdff**, with the records and documents that
+follow it. Its release run (runs release-04) was `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`
+on a fresh clone of main at that commit beside the lock folder, with an empty `build/`: the flow
+from synthesis to GDS, the hand-off views, sign-off and the project's own checks, in 1 h 49 min. It
 gave
 
-    signoff: commit 8d551f6
+    signoff: commit 732cdff
     signoff run: SIGNOFF PASS trenc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     own check scan-flush: PASS
     own check reset-x: PASS
     own check clock-report: PASS
     own check final-report: PASS
 
-`signoff run signoff/trenc.toml --release` on that build ended `SIGNOFF PASS trenc: 30 passed; not
-applicable: frozen, antenna, rebuilt, levels`, and `make readback` on its views ended `readback:
-PASS`, with every supply strap reachable from M8 (runs handoff-04). That run is not a release run: its clone was made at commit 6426334 and moved
-forward while the flow ran, its global-routing setting was tried in four attempts in that clone,
-and the ROUTE stamp was rewritten by hand when the clone reached commit 8d551f6, whose
-`flow/pre_route.tcl` differs from the routed one only in a comment (runs full-22). Release 1.2's
-release run (a fresh clone at the release commit with an empty `build/`) has not been made. The
-figure table below is full-22's. The Integration Notes' figures are still Release 1.1's, except
-the supply section.
+`signoff run signoff/trenc.toml --release` on that build then ended `SIGNOFF PASS trenc: 30
+passed; not applicable: frozen, antenna, rebuilt, levels`, and `make readback` on its views ended
+`readback: PASS`, with a via landing from M8 on all 15 supply straps of each net. The figure table
+below, the figures in the text and the Integration Notes' figures are release-04's. The release
+run repeated run full-22, the development run of the same design at seven threads, result for
+result: its routed and final databases are equal byte for byte (runs release-04).
+
+Releases 1.1 (commit 66cd03e, runs release-03) and 1.0.1 (commit 983956d, runs release-02) are
+signed off too.
 
 ### What Release 1.2 changes
 
@@ -87,7 +68,7 @@ the supply section.
   rectangles out of the M7 obstruction (Integration Notes, section Supply pins and blockages).
   The supply step of `make readback` looks for a via landing from M8 on every supply pin, and
   `make supply-cases` shows it reporting both nets unreachable on Release 1.1's supply geometry.
-  On full-22's views it finds a landing on all 15 straps of each net (runs handoff-04).
+  On release-04's views it finds a landing on all 15 straps of each net (runs release-04).
 - The documents state the decoder's rule for packets cut by two resets close together, which
   retire group an enable, disable or debug reset admits or drops first, and several cycles the
   text left open; the reference decoder and the bench's decoder follow the cut-packet rule.
@@ -97,59 +78,54 @@ ECO route to it on Release 1.1's database is kept in `eco/` outside the build (`
 which ran as `make release` at commit 6426334 with the enable change alone; with the marker change
 added, `eco/release.tcl`, its layout did not route).
 
-Run full-22 implemented Release 1.2's netlist with the M7 grid. With the stock global-route
-adjustment of 25%, and with 15% on M6 and M7, the incremental route after `repair_design`
-stopped on overflow, and timing repair at global routing left the dictionary's key paths up to
-99 ps short. The M7 straps are not the cause (a scratch route without them was worse). With 10%
-on M2 to M7 (commit 0079ce5) neither route overflowed and the repair met setup with
-its 20 ps margin; that attempt routed to 0 violations and signed off (runs full-22).
+The global-route adjustment is 10% on M2 to M7: with the stock 25%, and with 15% on M6 and M7,
+the incremental routes after repair overflowed (runs full-22).
 
 ### Open
 
-- Release 1.2's release run, and the Integration Notes' pin, latency, port-timing, chain and power
-  figures from it (they are Release 1.1's now, except the supply section; the SS source latencies
-  of full-22 are 261.8, 270.9, 259.3 and 93.1 ps, runs handoff-04).
 - Bench run `toggle_full` fails on the changed RTL by design: it counts an END for each of 22
   disables, and under the new rule the pairs sent while the enable waits give none
   (`signoff/pending`, runs bench-04). Its queue assertion stays quiet.
+- Bench run `reset_waiting` passes alone but fails when it follows another run in one simulation,
+  so it is not in sign-off's list of twelve runs (`signoff/pending`, runs bench-05).
 - The closure aim of +38 ps of setup at SS and of routed skew within 10 ps of the tree stage's:
-  +28.6 ps in full-22, routed skew of 22.4, 43.5 and 1.4 ps at SS (`clk_core`, `clk_trc`,
-  `clk_dbg`), the tree stage's skew not measured (`signoff/pending`). The specification's targets
-  are met.
-- Nine wire ends on M4 to M6 break the kit's parallel-run rule, as the same pattern does across
-  the block where the router's checker reports nothing (runs route-check-01). Release 1.2's
-  implementation has not been checked for them.
-- Hold at FF is +8.8 ps in full-22, from `u_packetizer.slot_packet_q[0][42]` to
+  +28.6 ps; routed skew of 22.4, 43.5 and 1.4 ps at SS (`clk_core`, `clk_trc`, `clk_dbg`) against
+  26.1, 32.7 and 0.8 ps at the tree stage, so `clk_trc` rose by 10.8 ps (`signoff/pending`, runs
+  release-04). The specification's targets are met.
+- Four wire ends on M4 overlap the next track's wire end by 1 nm, which the kit deck reports as
+  `M4.S.5`; the same pattern occurs across the block where the router's checker reports nothing
+  (runs route-check-02, on full-22's routed database, which equals release-04's). Sign-off counts `M4.S.5` among the 16 rules that
+  stock blocks break too and does not judge it (1,474 markers in its 38 windows).
+- Hold at FF is +8.8 ps, from `u_packetizer.slot_packet_q[0][42]` to
   `u_packetizer.body_low_q[42]`.
 
-Figures of Release 1.2's implementation (run full-22, `make signoff` at commit 8d551f6 in the
-clone of that record):
+Figures of Release 1.2 (run release-04, `make signoff` at commit 732cdff):
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| `clk_core` 1111 ps, setup at SS, 5% OCV, 3% uncertainty | +28.6 ps | full-22 | met |
-| hold at SS, TT and FF, 8 ps uncertainty, mode `func` | +35.1, +19.4, +8.8 ps | full-22 | met |
-| scan shift 5000 ps, mode `shift` | setup +1,760.9 ps; hold +35.1 ps SS, +8.8 ps FF | full-22 | met |
-| insertion delay at most 350 ps (`clk_core`), 420 ps (divided) | 297.8, 327.5 (`clk_trc`), 277.0 (`clk_dbg`) ps at SS | full-22, `make clock-report` | met |
-| skew within each domain at most 80 ps | 22.4 (`clk_core`), 43.5 (`clk_trc`), 1.4 (`clk_dbg`) ps at SS | full-22, `make clock-report` | met |
-| skew between `clk_core` and each divided clock at exchanging flops, at most 80 ps | 10.6 (`clk_trc`), 12.1 (`clk_dbg`) ps at SS; 8.6 and 6.3 at FF | full-22, `make clock-report` | met |
-| clock pin slew (sign-off) at most 60 ps | 34.0 ps | full-22 | met |
-| slew at most 320 ps | 301.3 ps worst (`_78516_/A1`, SS) | full-22 | met |
-| about 48,000 cells | 50,509 placed cells besides macros; 44,981 synthesized | full-22 | reported |
-| SLVT at most 25% of cells | 0.58% | full-22, `make final-report` | met |
-| utilization 54%, about 1.5:1 | 54% target for the outline; 59.8% of the core after routing; die 163.066 x 109.484 um | full-22 | reported |
-| static IR drop at most 3% per rail | 1.13% (7.9 mV), fed over the 15 M7 pin straps of each net | full-22 | met |
-| routing on M7 and below, DRC, LVS, antennas | 0 router violations; the kit's deck on 38 of the die's 187 windows found nothing outside the 16 rules that stock blocks break too (not judged); LVS traced metal to pins (the kit has no LVS deck); the kit has no antenna rules | full-22 | met as far as checked |
-| supply pins reachable from M8 through the abstract | 15 of 15 straps of each net with a landing | full-22, `make readback` (runs handoff-04) | met |
-| four branches a cycle sustained | `FIGURE retire_branches_per_cycle 4.000` at the reset configuration (SYNC_PERIOD 256) | full-22, bench run workload | met |
-| one segment a cycle with periodic syncs, 256/257 of four | `FIGURE retire_branches_per_cycle_one_segment 3.984` | full-22, bench run workload | met |
-| one beat a trace cycle when saturated | `FIGURE trace_beats_per_cycle 1.000` | full-22, bench run workload | met |
-| testbench on RTL, coverage 90% | 16 of 16 items pass; lines and branches 100% | full-22, `signoff` bench, coverage | met |
-| mutants: 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20; survivors 14 and 16 (runs proof-01) | full-22, `signoff` mutants | met |
-| bench on both netlists from random starts | 24 of 24 pass | full-22, `signoff` gatesim | met |
-| scan shift through every chain | 16 chains of 452 to 453 flops, all pass | full-22, `make scan-flush` | met |
-| no control output unknown after reset (four-state) | pass on the final netlist | full-22, `make reset-x` | met |
-| power on the workload | 105.2 mW at TT | full-22 | reported |
+| `clk_core` 1111 ps, setup at SS, 5% OCV, 3% uncertainty | +28.6 ps | release-04 | met |
+| hold at SS, TT and FF, 8 ps uncertainty, mode `func` | +35.1, +19.4, +8.8 ps | release-04 | met |
+| scan shift 5000 ps, mode `shift` | setup +1,760.9 ps; hold +35.1 ps SS, +8.8 ps FF | release-04 | met |
+| insertion delay at most 350 ps (`clk_core`), 420 ps (divided) | 297.8, 327.5 (`clk_trc`), 277.0 (`clk_dbg`) ps at SS | release-04, `make clock-report` | met |
+| skew within each domain at most 80 ps | 22.4 (`clk_core`), 43.5 (`clk_trc`), 1.4 (`clk_dbg`) ps at SS | release-04, `make clock-report` | met |
+| skew between `clk_core` and each divided clock at exchanging flops, at most 80 ps | 10.6 (`clk_trc`), 12.1 (`clk_dbg`) ps at SS; 8.6 and 6.3 at FF | release-04, `make clock-report` | met |
+| clock pin slew (sign-off) at most 60 ps | 34.0 ps | release-04 | met |
+| slew at most 320 ps | 301.3 ps worst (`_78516_/A1`, SS) | release-04 | met |
+| about 48,000 cells | 50,509 placed cells besides macros; 44,981 synthesized | release-04 | reported |
+| SLVT at most 25% of cells | 0.58% | release-04, `make final-report` | met |
+| utilization 54%, about 1.5:1 | 54% target for the outline; 59.8% of the core after routing; die 163.066 x 109.484 um | release-04 | reported |
+| static IR drop at most 3% per rail | 1.13% (7.9 mV), fed over the 15 M7 pin straps of each net | release-04 | met |
+| routing on M7 and below, DRC, LVS, antennas | 0 router violations; the kit's deck on 38 of the die's 187 windows found nothing outside the 16 rules that stock blocks break too (not judged); LVS traced metal to pins (the kit has no LVS deck); the kit has no antenna rules | release-04 | met as far as checked |
+| supply pins reachable from M8 through the abstract | 15 of 15 straps of each net with a landing | release-04, `make readback` | met |
+| four branches a cycle sustained | `FIGURE retire_branches_per_cycle 4.000` at the reset configuration (SYNC_PERIOD 256) | release-04, bench run workload | met |
+| one segment a cycle with periodic syncs, 256/257 of four | `FIGURE retire_branches_per_cycle_one_segment 3.984` | release-04, bench run workload | met |
+| one beat a trace cycle when saturated | `FIGURE trace_beats_per_cycle 1.000` | release-04, bench run workload | met |
+| testbench on RTL, coverage 90% | 16 of 16 items pass; lines and branches 100% | release-04, `signoff` bench, coverage | met |
+| mutants: 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20; survivors 14 and 16 (runs proof-01) | release-04, `signoff` mutants | met |
+| bench on both netlists from random starts | 24 of 24 pass | release-04, `signoff` gatesim | met |
+| scan shift through every chain | 16 chains of 452 to 453 flops, all pass | release-04, `make scan-flush` | met |
+| no control output unknown after reset (four-state) | pass on the final netlist | release-04, `make reset-x` | met |
+| power on the workload | 105.2 mW at TT | release-04 | reported |
 
 What this does not cover:
 
@@ -157,20 +133,20 @@ What this does not cover:
   their power and the IR drop are estimates.
 - The deck ran on 38 of 187 windows of the die, as sign-off draws them.
 
-The runs are recorded in `runs/runs.rst`, and the congestion map of the routed block of release-03
+The runs are recorded in `runs/runs.rst`, and the congestion map of the routed block of release-04
 is `runs/congestion.png`.
 
 ## Releases
 
 | release | commit | state | how to build it |
 |---|---|---|---|
-| 1.2 | not yet released | implementation signed off at commit 8d551f6 (run full-22, not a release run); release run not made | `make signoff NUM_CORES=7` on a clean checkout beside the lock folder: the flow from synthesis, the hand-off views, sign-off and own checks |
+| 1.2 | 732cdff (with the records and documents after it) | **signed off**, release bars passed (runs release-04) | `make signoff NUM_CORES=7` on a clean checkout of 732cdff, or of a later commit that changes only records and documents, beside the lock folder: the flow from synthesis, the hand-off views, sign-off and own checks |
 | 1.1 | 66cd03e (with the records after it; 4fe576c rebuilds it) | **signed off**, release bars passed (runs release-03) | `make signoff NUM_CORES=7` on a clean checkout of 4fe576c beside the lock folder: `make release` rebuilds 1.0.1 from commit 983956d under `build/base/`, checks it against `eco/release-1.0.1.md5`, applies `eco/ctrl_hold.tcl`, and the hand-off views, sign-off and own checks follow |
 | 1.0.1 | 983956d (the design of 73effb6 with its records) | **signed off**, release bars passed (runs release-02; also full-19 and full-20) | check out 983956d and run `make signoff NUM_CORES=7` |
 | 1.0 | d2afd80 | **not signed off**: its release run (full-15) failed on the one-segment goal, then open (runs release-01) | check out d2afd80 |
 
 The flow repeats its results exactly only at the thread count that it ran with, so Releases
-1.0.1 and 1.1 are always rebuilt at seven threads. Release 1.1's change script is
+1.0.1, 1.1 and 1.2 are always rebuilt at seven threads. Release 1.1's change script is
 `eco/ctrl_hold.tcl` at commit 4fe576c, and Release 1.2's ECO route (`eco/release.mk`) ran at
 commit 6426334.
 
@@ -188,8 +164,8 @@ The hand-off views are built from the final database by these commands, into `bu
 | GDS to SDC in one go | `make handoff` |
 | the views read back as a parent would | `make readback` |
 
-`make readback` ran in full on the views of release-03 and passed (runs release-03). doc/integration.rst gives
-what a parent needs: pins by edge, insertion delay as source latency, the divided clocks and
+`make readback` ran in full on the views of release-04 and passed (runs release-04).
+doc/integration.rst gives what a parent needs: pins by edge, insertion delay as source latency, the divided clocks and
 `div_phase`, resets, port budgets, how to constrain the timing model, scan and power.
 
 Limits that the design states:
