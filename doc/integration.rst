@@ -482,6 +482,52 @@ longest path through the block. Close your final timing on the netlist with its
 parasitics, or keep that margin. The 25 reserved or constant debug bits,
 ``test_mode`` and ``scan_en`` have no arcs.
 
+.. list-table:: Worst slack in ps at the ports with the budgets above, flat
+   netlist (model in brackets), run release-04
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - interface
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - retire port, ``rt_`` (209)
+     - +137.2 (+123.7)
+     - +50.5 (+86.9)
+     - +239.2 (+231.6)
+     - +18.1 (+34.8)
+   * - ``div_phase``
+     - +348.3 (+383.5)
+     - +55.1 (+91.4)
+     - +427.8 (+452.6)
+     - +19.5 (+36.4)
+   * - trace bus, ``trc_`` (66)
+     - +579.7 (+628.6)
+     - +83.2 (+76.2)
+     - +835.4 (+866.4)
+     - +37.8 (+36.7)
+   * - debug link, ``dbg_`` (43)
+     - +1,964.9 (+1,997.9)
+     - +97.1 (+89.0)
+     - +2,233.0 (+2,255.2)
+     - +47.6 (+45.5)
+   * - timestamp, ``ts_gray`` (64)
+     - +4,551.3 (+4,570.8)
+     - +49.6 (+66.1)
+     - +4,619.8 (+4,630.5)
+     - +18.1 (+27.1)
+   * - scan ports (32 setup, 31 hold)
+     - +151.4 (+262.1)
+     - +42.2 (+76.3)
+     - +303.4 (+369.2)
+     - +16.4 (+33.4)
+   * - resets (3)
+     - +1,053.5 (+1,281.7)
+     - not timed
+     - +1,080.7 (+1,225.5)
+     - not timed
+
 
 Scan
 ====
